@@ -1,0 +1,420 @@
+Thaw-LIN specification
+======================
+
+Thaw-LIN is the calibration back end of a 16 GS/s split-ADC converter, in ASAP7 at 1.0 GHz.
+Two half-converters (A and B), each 16-way time-interleaved, deliver one 12-bit code per
+sub-ADC per cycle, and sub-ADC k of both halves samples the same instant. For every channel
+we correct each half's code through a per-level inverse table, send the average of the two
+corrected values to the downconverter, and use their difference to adapt both halves' tables
+by a blind LMS loop.
+
+The design is one hardened channel slice, ``lin_slice``, placed eight times as ``u_slice_0`` to
+``u_slice_7`` (west to east), under the top level ``thaw_lin``. Slice i serves channels 2i and
+2i+1. The top holds input capture, output alignment, the adaptation sequencer, the 16
+convergence monitors, the register port and the reset synchronisers.
+
+Ports, registers and the register-port protocol are specified in the Thaw-LIN interface
+document. This document gives the function, the arithmetic, the timing of every event in clk
+cycles, and the physical plan.
+
+Parameters
+----------
+
+``ACC_WIDTH`` (written W below) is the width of each accumulator coefficient. It is a
+parameter of both levels, accepted from 24 to 32, and the derived limits follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``K_MIN``
+     - 4
+     - smallest block length exponent
+   * - ``K_MAX``
+     - W - 18
+     - largest block length exponent
+   * - ``MU_O_MAX``
+     - W - 16
+     - largest offset step exponent
+   * - ``MU_S_MAX``
+     - W - 3
+     - largest slope step exponent
+
+The chosen value of ``ACC_WIDTH`` and the reason for it are recorded under `Sizes`_.
+
+Word formats
+------------
+
+All fixed-point values are two's complement unless marked unsigned. Output LSB is the LSB of
+the 14-bit output. One code LSB is four output LSBs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+   * - raw code
+     - 12
+     - unsigned, level = code[11:5], residual r = code[4:0]
+   * - table offset ``offset_t``
+     - 20
+     - Q16.4 output LSBs, word bits 19:0
+   * - table slope ``slope_t``
+     - 14
+     - Q4.10 output LSBs per residual LSB, word bits 45:32
+   * - accumulator offset ``offset_acc``
+     - W
+     - Q16.(W-16), word bits W-1:0
+   * - accumulator slope ``slope_acc``
+     - W
+     - Q4.(W-4), word bits 32+W-1:32
+   * - corrected value y
+     - 27
+     - Q17.10 output LSBs
+   * - output sample
+     - 14
+     - unsigned output LSBs
+   * - error e
+     - 12
+     - integer output LSBs
+   * - regressor sum h
+     - 6
+     - unsigned, h = r_a + r_b
+
+Bits of a 64-bit SRAM word that the formats above do not name are written as zero and never
+read. The slope sits above the offset in one word, so a level always switches as a pair.
+
+Identity coefficients for level L are ``offset_acc = L * 128 * 2^(W-16)`` and
+``slope_acc = 4 * 2^(W-4)``, which round to ``offset_t = 2048 * L`` and ``slope_t = 4096``.
+
+Correction
+----------
+
+For each lane (one half of one channel):
+
+* ``y = offset_t * 64 + slope_t * r``, exact in 27 bits.
+
+For each channel, from its two lanes:
+
+* ``sample = sat14((y_a + y_b + 1024) >>> 11)``, the average rounded half up and saturated
+  to 0 .. 16383.
+* ``e = sat12((y_a - y_b + 512) >>> 10)``, the difference rounded half up and saturated to
+  -2048 .. 2047.
+
+Rounding from accumulator to table:
+
+* ``offset_t = sat20((offset_acc + 2^(W-21)) >>> (W-20))``
+* ``slope_t = sat14((slope_acc + 2^(W-15)) >>> (W-14))``
+
+Saturation in both is to the signed range of the table field. The rounding is computed in
+W+1 bits, so only the largest positive values can saturate.
+
+Adaptation
+----------
+
+LMS update
+~~~~~~~~~~
+
+A sample of a channel is accepted when it lies inside an adaptation block and both halves'
+codes fall in the same level L. Only accepted samples change the accumulators. For an
+accepted sample, with the active step exponents ``mu_o`` and ``mu_s``:
+
+* ``d_o = e * 2^(W-16-mu_o)``
+* ``d_s = e * h * 2^(W-3-mu_s)``
+* half A: ``offset_acc[L] -= d_o`` and ``slope_acc[L] -= d_s``
+* half B: ``offset_acc[L] += d_o`` and ``slope_acc[L] += d_s``
+
+Both steps are exact integers, because the register block keeps ``mu_o <= W-16`` and
+``mu_s <= W-3``. The accumulators wrap modulo 2^W and never saturate, so the adder and its
+bypass mux are the only logic in the accumulate loop. The steps are equal and opposite, so
+for every level the sum of the A and B accumulators never changes and the mean of the two
+halves' tables stays within half a table LSB of identity.
+
+The regressor is ``g = 2h`` output LSBs, the mean of the two codes measured from the level's
+base, as the residual is. It is never taken from one half's own residual, because a half's
+own noise correlates with e and shrinks both slopes together. Updating only when both codes
+fall in one level removes the remaining bias, in which a half's updates are selected by its
+own noisy level and both slopes grow together.
+
+Loop gain
+~~~~~~~~~
+
+Tables change only at block ends. Over one block a level can take at most 2^k accepted hits.
+For that level the block changes the error of a later sample j by ``-sum_i M_ji e_i`` with
+``M_ji = 2^(1-mu_o) + g_i * g_j * 2^(-1-mu_s)``. M is positive semidefinite, and its largest
+eigenvalue is at most its trace:
+
+``2^(k+1-mu_o) + 124^2 * 2^(k-1-mu_s) <= 0.5 + 0.9385 = 1.44``
+
+with ``mu_o >= k + 2`` and ``mu_s >= k + 13``. Every mode of a level's error therefore
+changes by a factor between -0.44 and 1 from one block to the next, for any input histogram.
+The worst case is a DC input at residual 31 in both halves. The register block rejects any
+CTRL value outside these bounds, with the error bit.
+
+Accumulator fraction bits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The smallest offset step is one output LSB shifted right by ``mu_o``, and the smallest slope
+step is 2 * 2^-mu_s. Both must stay above the accumulators' LSB, so ``mu_o <= W-16`` and
+``mu_s <= W-3``. With ``mu_o >= k + 2`` the largest block exponent is ``K_MAX = W - 18``:
+2^14 cycles at W = 32 and 2^6 cycles at W = 24.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+Software writes CTRL (enable, k, ``mu_o``, ``mu_s``) as one word. The write is checked as a
+set and either taken whole into the pending configuration or rejected whole. The pending
+configuration becomes active only while adaptation is stopped, or at the end of a block's
+update. A block therefore always runs 2^k samples with one set of steps, is never cut short,
+and is always followed by its update. Clearing the enable lets the running block finish and
+update, and STATUS reports adaptation as stopped only after that update.
+
+Block sequence
+~~~~~~~~~~~~~~
+
+The sequencer in the top counts samples at the error stage. A block is 2^k consecutive
+samples. After the last one the sequencer pauses accumulation, lets the in-flight
+accumulator writes land, and starts every slice's update engine together. The engine copies
+levels 0 to 127 of each lane, rounded, from accumulator to table. The next block starts with
+the first sample that reads the finished tables. Samples that arrive during the pause are
+neither accumulated nor summed by the monitors, and the channel output is produced
+throughout.
+
+Convergence monitors
+~~~~~~~~~~~~~~~~~~~~
+
+For each channel the top sums ``e^2`` over every sample of a block, accepted or not, in 32
+bits that saturate at 2^32 - 1. When the block ends the sum is latched into the channel's
+MON_RESULT register, the channel's CONVERGED flag is set to ``MON_RESULT < MON_THRESHOLD``,
+and the sum restarts from zero for the next block.
+
+Pipeline
+--------
+
+Sample n is the set of 32 codes captured at the pins on clk edge n. Edge numbers below are
+counted in the same clk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Edge
+     - Work
+   * - C0
+     - top
+     - n
+     - capture at the pins, south strip
+   * - C1
+     - top
+     - n+1
+     - transport register under the destination slice
+   * - S0
+     - slice
+     - n+2
+     - input register, drives the table read address
+   * - S1
+     - slice
+     - n+3
+     - table SRAM read edge
+   * - S2
+     - slice
+     - n+4
+     - table word register, with the same-edge write bypass
+   * - S3
+     - slice
+     - n+5
+     - ``slope_t * r``, offset carried
+   * - S4
+     - slice
+     - n+6
+     - y for both halves
+   * - S5
+     - slice
+     - n+7
+     - sample and e (the error stage), accept decided
+   * - S6
+     - slice
+     - n+8
+     - output register
+   * - C2
+     - top
+     - n+9
+     - output alignment above the slice
+   * - C3
+     - top
+     - n+10
+     - output register at the pins
+
+The output of sample n is at the ``dout_*`` pins after edge n+10, so the latency is 11
+register stages against the limit of 13. The two spare stages are the only room left for
+later timing fixes.
+
+Accumulator read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has its own accumulator SRAM, so lanes never share a level. For sample n in one
+lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - n+7
+     - e and the accept bit registered, accumulator read address registered
+   * - n+8
+     - accumulator SRAM read edge, ``e * h`` and the offset step registered
+   * - n+9
+     - read word registered (bypass from distances 2 and 3 merged), slope step registered
+   * - n+10
+     - sum registered (bypass from distance 1 in the loop)
+   * - n+11
+     - accumulator SRAM write edge
+
+The read at edge n+8 sees every write that landed at an earlier edge. Writes of samples
+n-1, n-2 and n-3 are still in flight, and the write of sample n-3 lands on the read's own
+edge. Each is taken by bypass when it was accepted and hit the same level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance d
+     - Write edge of sample n-d
+     - Source of the value
+   * - 1
+     - n+10
+     - sum register, through the 2:1 mux in front of the adder
+   * - 2
+     - n+9
+     - sum register, merged into the read word register at n+9
+   * - 3
+     - n+8, the read's own edge
+     - delayed sum register, merged at n+9
+   * - 4 or more
+     - n+7 or earlier
+     - SRAM read data
+
+The newest value wins. For back-to-back hits on one level the sum register, the 2:1 mux and
+the adder form a one-cycle loop, which is the slice's critical path by design. The half A
+lane negates its steps before the loop, so the loop holds one adder and one mux in both
+lanes. This follows the forwarding unit for register operands in "Um Caminho de Dados
+Pipeline Para a ISA MIPS: Aprendendo na Prática", section 3, with the difference that the
+accumulators never stall.
+
+Table write bypass
+~~~~~~~~~~~~~~~~~~
+
+The table read port belongs to the channel and reads every cycle. Initialisation, the update
+engine and the coefficient window all write through the table write port. When the write
+port writes the level that the channel reads on the same edge, S2 takes the written word by
+bypass. The compare uses the write port's own enable and address, so the output never
+depends on the SRAM's read-during-write behaviour. A write on an earlier edge is read from
+the SRAM.
+
+Event timing
+------------
+
+Let R be the first clk edge at which the first flop of the core reset synchroniser samples
+``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge or sample
+   * - slices leave reset (first edge with the slice reset inactive)
+     - edge R+3
+   * - initialisation writes level L of all 8 SRAMs of every slice
+     - edge R+3+L, L = 0 .. 127
+   * - first valid sample n_first (its table read meets the last initialisation write)
+     - sample R+127
+   * - ``dout_valid`` rises with the output of n_first
+     - after edge R+137
+   * - the core leaves initialisation and serves a waiting register request
+     - edge n_first+9
+   * - a CTRL write performed at edge w, with adaptation stopped, starts a block at
+     - sample w+7
+   * - block of 2^k samples b .. B-1, with B = b + 2^k
+     -
+   * - last accumulator write of the block
+     - edge B+10
+   * - update engine reads accumulator level L
+     - edge B+12+L
+   * - update engine writes table level L
+     - edge B+15+L
+   * - pending configuration taken (a CTRL write performed at edge B+131 or earlier counts)
+     - edge B+132
+   * - next block, if enabled, starts at
+     - sample B+139
+
+Samples before n_first read words that initialisation has not yet written, and their
+outputs are undefined while ``dout_valid`` is low. ``dout_valid`` stays high from n_first
+until the next reset. The first block can begin no earlier than n_first, so nothing computed
+from an unwritten word is ever accumulated or summed.
+
+With a CTRL write that waits during initialisation, the first block starts at sample
+n_first+16. The next block after sample B starts at B+139, so with adaptation enabled the
+block period is 2^k + 139 samples.
+
+Coefficient window
+------------------
+
+The window moves one level of one lane between the register port and the SRAMs, 64 bits at
+a time, through two staging registers and a command register. A write command writes the
+staged level into the lane's accumulator and its rounded word into the lane's table on the
+same clk edge. A read command copies the lane's accumulator word into the staging
+registers. The window acts only while adaptation is stopped. Otherwise the command
+completes with the window error bit set and changes nothing.
+
+Resets
+------
+
+ASAP7 scan flops have no asynchronous reset, so every flop has a synchronous reset or none.
+Datapath flops have no reset.
+
+* ``rst_n`` is sampled by a two-flop synchroniser on clk and reaches every slice through
+  one more register, so all slices leave reset on the same edge.
+* ``reg_rst_n`` is sampled by its own two-flop synchroniser on ``reg_clk``.
+* A synchronous reset reaches a clock-gated bank only while its gate is open, so every
+  ``clock_gate`` enable is the bank's own enable ORed with its reset.
+* Either reset alone leaves the other domain running. The register-port handshake then
+  finishes or is dropped, and no request is acknowledged while the logic behind it is in
+  reset (see the interface document).
+
+Minimum reset lengths, with both clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must clear
+   * - ``rst_n``
+     - 8 clk cycles
+     - two synchroniser stages, the slice reset register, and the sequencer, window and
+       initialisation state behind them
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - two synchroniser stages and the request flop; the clk side then sees the request
+       fall within two clk cycles
+
+A shorter pulse may be missed or may reset only part of the logic.
+
+Clocks and scan
+---------------
+
+``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in ``shift``. ``reg_clk`` runs at 100 MHz
+and is asynchronous to ``clk``. Clock gates are ``clock_gate`` wrappers around the kit's
+ICG cell, with the test enable tied to ``scan_en``, on the accumulator step, update engine,
+monitor and register banks. Full scan uses four chains per slice and, at the top, four clk
+chains through the slices and one ``reg_clk`` chain. No chain ends on a synchroniser's first
+stage.
+
+Sizes
+-----
+
+To be filled from the first synthesis of each level.
