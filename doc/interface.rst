@@ -112,7 +112,7 @@ Top ports
      - 1
      -
      - west
-     - 1 in scan test: both resets then come straight from their pins
+     - 1 in scan test: both reset synchronisers are bypassed by their pins
    * - ``scan_in``
      - in
      - 5
@@ -263,9 +263,12 @@ specification's event timing gives.
 STATUS
 ~~~~~~
 
-* ``init_done`` rises when the core leaves initialisation, at edge n_first+9.
-* ``adapting`` is high from the start of a block until the update that follows the block in
-  which ``adapt_en`` was found clear. When it is low, no block, pause or update is running.
+* ``init_done`` rises when the core leaves initialisation, at edge n_first+9. Requests wait
+  through initialisation, so a read through the port always returns it set.
+* ``adapting`` rises on the edge that performs a CTRL write with ``adapt_en`` set while
+  stopped, so no window command can slip in before the block starts. It falls at edge B+142,
+  after the last table write of the update that follows a block in which ``adapt_en`` was
+  found clear at the take. When it is low, no block, pause or update is running.
 * ``ctrl_reject`` and ``window_reject`` are sticky and are cleared by writing 1 to them.
   Writing 0 leaves them unchanged.
 
@@ -280,8 +283,8 @@ lane given by channel and half, at the level given.
   written to that lane's two SRAMs on the same clk edge.
 * Read command: the lane's accumulator word is copied into WIN_LO and WIN_HI.
 
-The command acts only while ``adapting`` is low. Otherwise it changes nothing and sets
-``window_reject``. In both cases the acknowledge of the WIN_CMD write is raised only after
+The command acts only while ``adapting`` is low. Otherwise it changes neither the SRAMs nor
+the staging registers and sets ``window_reject``. WIN_CMD stores its fields in both cases. In both cases the acknowledge of the WIN_CMD write is raised only after
 the command has completed, so a following read of WIN_LO or WIN_HI returns the captured
 word.
 
@@ -319,12 +322,29 @@ Meeting requests
      - the bit is set; the write cannot meet its own reject, so the order is free otherwise
    * - update engine table writes and channel reads
      - as for any table write, the read returns the newest word
+   * - CTRL write performed between edges B+132 and B+142, with the take leaving adaptation
+       stopped
+     - stays pending and is taken at edge B+143, so a block it enables starts at sample
+       B+150
+   * - ``rst_n`` while a window command is in flight
+     - the command's acknowledge completes, and initialisation then overwrites whatever the
+       command wrote
 
 Slice ports
 -----------
 
 ``lin_slice`` has the parameter ``ACC_WIDTH``. Every input is registered on entry and every
-output comes from a register, except ``clk``, ``scan_en`` and the scan chain ends.
+output comes from a register, except ``clk``, ``rst_n``, ``scan_en`` and the scan chain ends.
+``rst_n`` already comes from the top's slice reset register and is used as it arrives.
+
+The top keeps to these rules, and the slice does not check them:
+
+* ``ctl_window`` is low for every sample before n_first.
+* ``ctl_mu_offset`` and ``ctl_mu_slope`` change only while no accepted sample is between the
+  error stage and its accumulator write.
+* No ``ctl_update`` pulse arrives while an update is running.
+* Window commands arrive at least four edges apart, and only while no block or update
+  runs.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +455,8 @@ Slice timing, in slice edges (the top's C1 register loads sample n at edge n+1):
      - value captured at edge n+6 applies to sample n
    * - ``out_sample``, ``out_error``, ``out_valid``, ``out_window``
      - loaded at edge n+8
+   * - ``stat_ready``
+     - loaded at edge n_first+7
    * - ``ctl_update``
      - a pulse captured at edge B+10 makes the engine read level L at edge B+12+L
    * - ``coef_valid``

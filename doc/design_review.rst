@@ -1,0 +1,164 @@
+Thaw-LIN design review
+======================
+
+The plan was reviewed twice before the RTL was written, by reviewers who had only the
+requirements and the plan and who worked concrete cases through it. Every finding below was
+checked against the plan, and the specification was changed where it held. The last column
+names the test or run that covers each finding. Bench runs are named by their ``+test=``
+argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With tables changing only at block ends, a block of 2^16 cycles, ``mu_offset`` = 12
+       and the input idle on one level, the A-B offset difference is multiplied by about
+       -31 per block and overflows within three blocks while ``dout_valid`` is high.
+     - high
+     - CTRL writes are checked as a set and rejected below ``k + 2`` (offset) and
+       ``k + 13`` (slope, see case 3 of the second review). The accumulator's fraction
+       bits follow from the largest k, so ``ACC_WIDTH`` sets ``K_MAX``.
+     - model studies, bench ``dc`` and ``sine`` at ``K_MAX``
+   * - R2
+     - With each half's own residual as the slope regressor, independent noise of 1 LSB rms
+       correlates with e, so both slopes fall together and the output drifts towards a
+       constant while the monitors report convergence.
+     - high
+     - The regressor is the mean of both codes measured from the level's base, with equal
+       and opposite steps, and only samples whose two codes share a level update (case 2
+       of the second review).
+     - model studies, bench ``noise``
+   * - R3
+     - Samples read before initialisation ends see unwritten words. Their errors are
+       accumulated, and a window write three cycles after reset is acknowledged and then
+       overwritten by initialisation.
+     - high
+     - The block counter, the LMS accept and the monitors start no earlier than the first
+       valid sample. Register requests wait during reset and initialisation and are
+       performed afterwards. STATUS shows ``init_done``.
+     - bench ``csr`` (window write in the first ``reg_clk`` cycle after both resets)
+   * - R4
+     - A 64-bit level written through the 32-bit port in two steps leaves the table with
+       the new slope and the old offset for about 50 samples.
+     - medium
+     - Two staging registers and a command register write the accumulator and its rounded
+       table word on one clk edge. Reads capture 64 bits and return them in two halves.
+     - bench ``collide``
+   * - R5
+     - The platform's model of ``fakeregfile_128x64`` has single-port pins and ORs written
+       data into the old word.
+     - medium
+     - The project's own two-port model uses the LEF's pin names and masked writes, and
+       returns the old word inverted on a same-edge read and write of one level.
+     - bench ``hits`` and ``collide``
+   * - R6
+     - If ``rst_n`` clears the clk-side acknowledge one cycle after it rose, the master sees
+       it about one time in ten and either repeats a write that was made or changes address
+       while the core still sees the old request.
+     - high
+     - The clk-side acknowledge and read data clear only while the synchronised request is
+       low, never on ``rst_n``. Requests during reset wait.
+     - bench ``reset_core`` and ``reset_sweep``
+   * - R7
+     - The window accepts writes during initialisation.
+     - high
+     - Merged with R3.
+     - as R3
+   * - R8
+     - With the write strobe as the gate enable, synchronous resets never reach the
+       clock-gated control and monitor registers, so adaptation can start with random
+       steps.
+     - high
+     - Every ``clock_gate`` enable is the bank's enable ORed with its reset.
+     - four-state reset simulation (first full pass)
+   * - R9
+     - ``csr_req`` went straight into the clk synchronisers, so the core wrote a register
+       while ``reg_rst_n`` held ``csr_ack`` low.
+     - high
+     - ``csr_req`` is captured in a ``reg_clk`` flop that ``reg_rst_n`` clears, and only that
+       flop crosses.
+     - bench ``reset_reg`` and ``reset_sweep``
+   * - R10
+     - The table bypass covered only the update engine, so a window or initialisation write
+       to the level being read gave X on ``dout_sample`` with ``dout_valid`` high.
+     - medium
+     - The bypass compares the table write port's own enable and address, whatever drives
+       it.
+     - bench ``collide``
+   * - R11
+     - A deliberate SRAM clock offset of 40 ps leaves 10 ps for the slice's flop spread, and
+       at FF it shrinks to about 24 ps while the SRAM's 50 ps hold does not.
+     - high
+     - SRAM clock pins are balanced with their flops, and SRAM input hold is met by delay
+       cells placed beside the pin edges.
+     - flat clock report and hold buffer area (first full pass)
+   * - R12
+     - A solid southern M6 band over 83 x 41 um forces the band's current up M5 straps for
+       up to 41 um, about 11% of drop.
+     - high
+     - The reserved third of M6 is spread as track bundles between the slice's M6 supply
+       straps over the whole height, with M5 straps over the logic.
+     - slice ``ir`` check and the M6 reservation script (first full pass)
+   * - R13
+     - The top's 2% share of IR drop does not close at the slices' local density of about
+       3.8 W/mm2 with bumps 50 um apart.
+     - medium
+     - An assumed bump pitch of 40 um per rail, feed points spread under each pad, and the
+       drop judged at the slices' density.
+     - top ``ir`` check (first full pass)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Measured from the ``clk`` pin, the planned insertion of 550 ps leaves no time for
+       ``dout_*`` within its 450 ps output delay, and all 384 ``adc_*`` inputs would need
+       hold padding equal to the insertion.
+     - none
+     - No change. The port budgets count from the mean clock arrival at the port
+       registers, as the specification's limits state, so insertion does not consume them
+       and ``adc_*`` hold needs padding only for the skew at the port registers. The
+       interface document states the reference.
+     - sign-off ``slack`` and ``clocks`` checks at both levels
+   * - S2
+     - With noise and a moving input, each half's updates are selected by its own level.
+       The mean-code regressor then gives E[e g] of -1 for A and +1 for B, and both slopes
+       settle about 6% too steep.
+     - high
+     - Only samples whose two codes share a level update, with one regressor and equal
+       and opposite steps, so each level's A+B sum cannot drift.
+     - model studies, bench ``noise``
+   * - S3
+     - With both steps at their limits and DC at residual 31, the slope step moves y by
+       0.94 e per half and the error grows by -1.38 each block. Residuals 28 to 31
+       diverge.
+     - high
+     - g is measured from the level's base and the slope limit is ``k + 13``, which bounds
+       the block gain at 1.44 for any histogram.
+     - model studies, bench ``dc`` at residual 31
+   * - S4
+     - Stopping or retuning in mid-block either restarts the counter, so one block takes
+       305,536 hits, or applies a new step to a running block.
+     - high
+     - Enable, k and both steps are checked as a set, held as pending, and applied
+       together only while stopped or after a block's update. A stop lets the running block
+       finish, and STATUS reports it only after that update.
+     - bench ``retune``
