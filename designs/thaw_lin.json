@@ -62,9 +62,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=hits +seed=2",
+      "+test=collide +seed=3",
+      "+test=dc +seed=4",
+      "+test=sine +seed=5",
+      "+test=noise +seed=6",
+      "+test=retune +seed=7",
+      "+test=csr +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_reg +seed=10",
+      "+test=reset_sweep +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
