@@ -342,7 +342,7 @@ def case_dc(p):
     (first0, end0), (first1, end1), (first2, end2) = schedule([k0, k, k])
     channels = np.arange(CHANNELS)
     spread = 2 + (5 * channels) % 15
-    samples = end2 + 2000
+    samples = end2 + 8000
     codes_a = np.full((samples, CHANNELS), code(level, 31), dtype=np.int64)
     codes_b = np.full((samples, CHANNELS), code(level, 31), dtype=np.int64)
     codes_b[:first1] = code(level, 31 - spread)
@@ -351,7 +351,7 @@ def case_dc(p):
     case.write(CTRL, ctrl_at_limits(1, k0), edge=4)
     retune = case.write(CTRL, ctrl_at_limits(1, k))
     assert retune + DELAY_MAX <= end0 + CONFIG_TAKE - 1
-    watched = [0, 7, 15]
+    watched = list(range(CHANNELS))
     running = schedule([k0] + [k] * 64)
     for channel in watched:
         case.read(MON_RESULT + 4 * channel, place_clear_of(case, end1, monitor_ranges(running)))
@@ -372,7 +372,7 @@ def case_dc(p):
         f"CTRL write during that block retunes to the largest block, 2^{k} samples, with mu_offset = "
         f"{k + 2} and mu_slope = {k + 13}. From the second block on both halves are at code "
         f"{code(level, 31)}, and each block's update multiplies the error by about -0.44, so it changes sign "
-        f"and shrinks from block to block. MON_RESULT of channels 0, 7 and 15 is read after the second "
+        f"and shrinks from block to block. MON_RESULT of every channel is read after the second "
         f"block and again after block {len(blocks)}, the last before adaptation stops.")
     return case
 
@@ -381,13 +381,13 @@ def case_sine(p):
     k = p.k_max
     case = Case("sine")
     (first0, end0), (first1, end1) = schedule([k, k])
-    samples = end1 + 2000
+    samples = end1 + 8000
     half_a, half_b = bow_and_s_curve(noise=1.0, seed=51)
     x = sine(samples, 0.0123457, amplitude=MID_SCALE)
     case.codes_a, case.codes_b = half_a.convert(x), half_b.convert(x)
 
     case.write(CTRL, ctrl_at_limits(1, k), edge=4)
-    watched = [0, 5, 10, 15]
+    watched = list(range(CHANNELS))
     running = schedule([k] * 64)
     for channel in watched:
         case.read(MON_RESULT + 4 * channel, place_clear_of(case, end0, monitor_ranges(running)))
@@ -403,7 +403,7 @@ def case_sine(p):
         f"Full-scale sine (amplitude 2047.5 codes, 0.0123457 cycles per converter sample) through the same "
         f"two half-converter models as the workload, with 1 LSB rms of noise in each stream, at the largest "
         f"block length 2^{k} with mu_offset = {k + 2} and mu_slope = {k + 13}. Adaptation runs for "
-        f"{len(blocks)} blocks and then stops. MON_RESULT of channels 0, 5, 10 and 15 is read after the first and the "
+        f"{len(blocks)} blocks and then stops. MON_RESULT of every channel is read after the first and the "
         f"last block.")
     return case
 

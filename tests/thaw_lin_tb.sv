@@ -532,7 +532,9 @@ module thaw_lin_tb;
     int file;
     int value [0:4];
     file = $fopen("tests/cases/params.hex", "r");
-    if (file != 0) begin
+    if (file == 0)
+      fatal("tests/cases/params.hex cannot be read");
+    begin
       for (int index = 0; index < 5; index++)
         if ($fscanf(file, "%h", value[index]) != 1)
           fatal("tests/cases/params.hex does not hold five values");
