@@ -415,7 +415,106 @@ monitor and register banks. Full scan uses four chains per slice and, at the top
 chains through the slices and one ``reg_clk`` chain. No chain ends on a synchroniser's first
 stage.
 
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a 1.5:1 tall rectangle sized from its synthesised area at 52% utilisation (cells
+and SRAMs over the core). Trial-1 gave a die of 76.9 x 113.9 um. The eight SRAMs (8.36 x
+33.6 um each) stand in four columns of two, following the data flow:
+
+* The west column (channel 0, half A) is flipped so that its pins face east, the two middle
+  columns (channel 0 half B and channel 1 half A) stand back to back with their pins facing
+  out, and the east column (channel 1, half B) has its pins facing west. Each channel's logic
+  lies between its two halves' SRAMs.
+* In each column the table SRAM sits below its accumulator, because the table is read first
+  (S1) and the accumulator last (edge n+8).
+* Codes and ``clk`` enter on the south edge, with ``code_a`` west of ``code_b``, and the outputs
+  leave on the north edge. All pins are on M5.
+* Room is left beside each SRAM's pin edge for its input hold delay cells.
+
+The slice routes on M1 to M6. M5 straps run over the logic and across the SRAMs' M4 rails, and
+M6 straps over the whole height are the supply pins. Both strap layers repeat every 5.4 um. The
+top's third of M6 is a bundle of 28 of the 84 tracks in each strap period, kept between the
+straps over the whole width, so that every part of the slice keeps M6 supply above it.
+
+Top
+~~~
+
+The top places the eight slices in one row at R0, west to east, with channels of 6 um. A
+south strip of 10 um holds C0, C1 and the clock trunk, a north strip of 12 um holds C2, C3
+and the monitors, and a west block of 20 um holds the register port, synchronisers, sequencer
+and window. Trial-1 gave a die of 681.0 x 138.2 um. Each column's C1 lies under its slice and
+its C2 and monitors above it, so the only long data path in one cycle is C0 to C1, up to
+350 um for half B of slices 0 to 3 and half A of slices 4 to 7. That bus crosses the slices in
+their M6 bundles. The top routes on M1 to M7 with its supply mesh on M8 and M9.
+
+Clocking
+--------
+
+``clk`` enters at the south centre and is distributed by a balanced trunk in the south strip
+to the eight slice clock pins (south-edge centre of each slice) and to the top's register
+groups, which are delayed to match the slice's internal insertion. The flat budget is 600 ps of
+insertion (trunk 250 ps, slice 300 ps, spare 50 ps) and 100 ps of skew over all flops and SRAM
+clock pins (slice 50 ps, between slices 20 ps, top groups against slices 30 ps). The SRAM clock
+pins hang on the register tree, balanced with the flops, with no deliberate offset, and their
+hold is met by delay cells on the SRAM inputs.
+
+Port budgets count from the mean clock arrival at the port registers, so the insertion delay
+does not consume the ``adc_*`` and ``dout_*`` budgets, and ``adc_*`` hold needs padding only for
+the skew at the port registers.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+The slice's port budgets come from the top's paths at SS, with a flop clock-to-output of 63 ps,
+a setup of 17 ps, about 0.45 ps/um of repeated wire and 30 ps between the top's register
+groups and the slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Path at the top
+     - Derivation (ps)
+     - Budget (ps)
+   * - ``code_a``, ``code_b``
+     - from C1 under the slice
+     - 63 + 35 + 30 = 128
+     - input 150
+   * - ``rst_n``, ``ctl_*``, ``coef_*`` inputs
+     - from the west block, up to 700 um
+     - 63 + 315 + 30 = 408
+     - input 450
+   * - ``out_*``
+     - to C2 above the slice
+     - 10 + 17 + 30 = 57
+     - output 100
+   * - ``coef_rdata``, ``stat_ready``
+     - to the west block, up to 700 um
+     - 315 + 17 + 30 = 362
+     - output 400
+
+At FF the earliest arrivals are 0 ps, and the outputs must hold for 32 ps (30 ps of group
+skew and 2 ps of hold).
+
 Sizes
 -----
 
-To be filled from the first synthesis of each level.
+First synthesis of each level (trial-1):
+
+==============  =======  ==========  ========
+Level           Cells    Area (um2)  Estimate
+==============  =======  ==========  ========
+``lin_slice``   16,327   4,285       22,000
+``thaw_lin``    22,954   2,963       12,000
+==============  =======  ==========  ========
+
+The slice count includes the eight SRAMs, and the top's area is its own cells without the
+slices. ``ACC_WIDTH`` moves the slice by about 190 cells a bit (9,438 cells at 24 and 10,921 at
+32 with Yosys's own mapping), so no accepted width reaches 22,000. We chose ``ACC_WIDTH`` = 32,
+the nearest, which also gives the largest block of 2^14 cycles. The slice stays about 26%
+below its estimate. The top is about twice its estimate, mainly because of the 16 monitors,
+each with a squarer, a 32-bit saturating accumulator and a result register.

@@ -152,9 +152,11 @@ module thaw_lin #(
   end
 
   // SLICES
+  // The slices are hardened once with no parameter override, so their own default ACC_WIDTH
+  // must equal this one.
   assign scan_chain[0] = scan_in[3:0];
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_0 (
+  lin_slice u_slice_0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[0 +: 24]),
@@ -179,7 +181,7 @@ module thaw_lin #(
     .scan_out      (scan_chain[1])
   );
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_1 (
+  lin_slice u_slice_1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[24 +: 24]),
@@ -204,7 +206,7 @@ module thaw_lin #(
     .scan_out      (scan_chain[2])
   );
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_2 (
+  lin_slice u_slice_2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[48 +: 24]),
@@ -229,7 +231,7 @@ module thaw_lin #(
     .scan_out      (scan_chain[3])
   );
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_3 (
+  lin_slice u_slice_3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[72 +: 24]),
@@ -254,7 +256,7 @@ module thaw_lin #(
     .scan_out      (scan_chain[4])
   );
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_4 (
+  lin_slice u_slice_4 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[96 +: 24]),
@@ -279,7 +281,7 @@ module thaw_lin #(
     .scan_out      (scan_chain[5])
   );
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_5 (
+  lin_slice u_slice_5 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[120 +: 24]),
@@ -304,7 +306,7 @@ module thaw_lin #(
     .scan_out      (scan_chain[6])
   );
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_6 (
+  lin_slice u_slice_6 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[144 +: 24]),
@@ -329,7 +331,7 @@ module thaw_lin #(
     .scan_out      (scan_chain[7])
   );
 
-  lin_slice #(.ACC_WIDTH(ACC_WIDTH)) u_slice_7 (
+  lin_slice u_slice_7 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .code_a        (code_a_c1[168 +: 24]),
