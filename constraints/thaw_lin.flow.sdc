@@ -1,0 +1,11 @@
+# The flow closes the functional constraints with scan_en and test_mode free, so that the scan
+# shift paths (flop to next SI at 1 GHz) also get hold repair. Sign-off holds both in each mode.
+source constraints/thaw_lin.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Both are static test inputs from the west pins. The tester changes them at least one shift
+# period (10 clk cycles) before the next capture edge.
+set_input_delay {*}$core_clock -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
+set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
+set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]

@@ -1,0 +1,80 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs are seen only when both levels are timed flat. Their single typical Liberty view
+# is read at every corner, so their arcs are derated by 10% instead of 5%.
+if {[llength [get_lib_cells -quiet */fakeregfile_128x64]]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+}
+
+# MODE
+# Scan is off in functional operation: scan_en, which is also every clock gate's test
+# enable, and test_mode, which selects the reset bypass, are held low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the top's own registers.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# Converter halves
+set_input_delay {*}$core_clock -max 350 [get_ports {adc_a_code[*] adc_b_code[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {adc_a_code[*] adc_b_code[*]}]
+
+# Downconverter
+set_output_delay {*}$core_clock -max 450 [get_ports {dout_sample[*] dout_valid}]
+set_output_delay {*}$core_clock -min 0 [get_ports {dout_sample[*] dout_valid}]
+
+# Register port
+set csr_inputs [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}$register_clock -max 4000 $csr_inputs
+set_input_delay {*}$register_clock -min 0 $csr_inputs
+set_output_delay {*}$register_clock -max 4000 [get_ports {csr_ack csr_rdata[*]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {csr_ack csr_rdata[*]}]
+
+# Scan chain ends: chains 0 to 3 on clk, chain 4 on reg_clk, with the register port's budget.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core_clock -max 400 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 400 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[4]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$register_clock -max 4000 [get_ports {scan_out[4]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[4]}]
+
+# RESETS
+# Both resets are asynchronous at the pins and reach only the first stage of their own
+# synchroniser. Their wire is bounded to one clk period, and hold is not checked because the
+# synchroniser resolves either edge.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CROSSINGS
+# clk and reg_clk are asynchronous. Only the request flop crosses into clk, through a two-flop
+# synchroniser, and the transfer fields that it qualifies are held while it is high. The
+# access that reads them comes at least two clk edges after they load, so paths from reg_clk
+# are bounded to 2 ns. The acknowledge returns the same way, and the read data is taken two
+# reg_clk edges after it loads, so paths from clk are bounded to one reg_clk period. Hold is
+# not checked across the clocks.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,16 @@
+// Maps the RTL's clock_gate wrapper onto the kit's integrated clock gate.
+module clock_gate (
+  input  clk,
+  input  en,
+  input  test_en,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,43 @@
+export DESIGN_NAME = thaw_lin
+export DESIGN_NICKNAME = thaw_lin
+
+include flow/common.mk
+
+# SOURCES
+# The slice is a hardened macro, placed from its own abstract.
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_BLACKBOXES = lin_slice
+export SDC_FILE = constraints/thaw_lin.flow.sdc
+
+# The slice's own files are read too, and the SRAM inside its wrapper must be known to the
+# frontend, so its Liberty view is read as a black box.
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+SLICE_ABSTRACT = build/flow/abstract/lin_slice
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/lin_slice.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/lin_slice_SS.lib $(PORT_DRIVER_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/lin_slice_FF.lib $(PORT_DRIVER_FAST_LIB)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/thaw_lin/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/thaw_lin/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/thaw_lin/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/thaw_lin/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Rows stop 3 um beside a slice, so that the 6 um channels between slices hold no cells, and
+# 0.54 um above and below it.
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 0.54
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/thaw_lin/post_global_place.tcl
+export PLACE_DENSITY = 0.65
+
+# Four clk chains run through the slices in the RTL and then through the top's own clk flops,
+# in bands south to north, each from the east to the west pins. The reg_clk flops form a
+# chain of their own.
+export SCAN_CHAINS = {clk scan_out[0] scan_out[0] rows} {clk scan_out[1] scan_out[1] rows} \
+  {clk scan_out[2] scan_out[2] rows} {clk scan_out[3] scan_out[3] rows} \
+  {reg_clk scan_in[4] scan_out[4] rows}
+export SCAN_NO_END = *sync/stage_1*

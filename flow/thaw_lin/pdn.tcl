@@ -1,0 +1,31 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails in the strips and the west block, M7 straps over everything, and the M8/M9
+# mesh that the bumps feed (40 um per rail, so a VDD and VSS pair every 20 um). The rails take
+# via stacks straight up to M7, because M5 and M6 straps would be cut at every slice.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# pdngen's default M8-M9 via arrays break the stream's wire rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+# Each slice's M6 supply straps are its pins. M7 straps drop onto them from the mesh.
+define_pdn_grid -name slice -macro -cells lin_slice -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+
+# pdngen's M6-M7 cuts stand 34 nm apart, where the deck wants 45 nm.
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slice -layers {M7 M8}

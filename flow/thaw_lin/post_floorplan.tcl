@@ -1,0 +1,3 @@
+source $::env(FLOW_DIR)/thaw_lin/pins.tcl
+source $::env(FLOW_DIR)/scan/replace.tcl
+source $::env(FLOW_DIR)/thaw_lin/regions.tcl
