@@ -1,3 +1,2 @@
 source $::env(FLOW_DIR)/thaw_lin/pins.tcl
 source $::env(FLOW_DIR)/scan/replace.tcl
-source $::env(FLOW_DIR)/thaw_lin/regions.tcl
