@@ -50,6 +50,24 @@ register-port crossings, which are bounded by ``set_max_delay`` in the SDC.
 
 Hold is not repaired before the clock tree, so its figures show only where padding will go.
 
+A second build of the top from a clean clone, with the same scripts, gave the same WNS and TNS.
+The pictures are ``runs/images/lin_slice_placed.png`` and ``runs/images/thaw_lin_placed.png``.
+
+Column regions at the top (failed)
+----------------------------------
+
+We tried inclusive regions that keep each column's C1 under its slice and its C2 and monitors
+above it. Global placement then stopped at once::
+
+    [INFO GPL-0017] Fixed instances area:        92321.333 um^2
+    [ERROR GPL-0301] Utilization 469.469 % exceeds 100%.
+
+The placer counted the other regions as blocked for the cells outside them. With the west
+block's region dropped and a smaller placement step, global placement ran, but detailed
+placement then failed (``DPL-0036``) in the crowded north strip. The committed flow places the
+top without regions. The short paths to and from the slices still meet their budgets at
+placement, so the regions wait until the clock tree shows whether they are needed.
+
 Mutants and coverage
 --------------------
 
