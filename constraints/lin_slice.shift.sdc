@@ -27,42 +27,54 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the slice's registers. They are derived from
-# the paths at the top at SS, with DFFHQNx1 clock-to-output 63 ps, setup 17 ps, a repeated
-# wire of about 0.45 ps/um and 30 ps between the top's register groups and the slices. At FF
-# the clock-to-output is 31 ps and the hold time under 2 ps. In shift the same budgets are
-# kept, so that the slice is timed at the top alike in both modes.
+# Budgets count from the mean clock arrival at the slice's registers. They are the longest
+# paths that the slices met at the top over its placement runs, measured at SS with ideal
+# clocks (flow/report_slice_budgets.tcl), plus the 30 ps allowed between the top's register
+# groups and the slices, rounded up. At FF the top's registers switch 31 ps after the clock at the
+# earliest, and hold for under 2 ps. In shift the same budgets are kept, so that the slice
+# is timed at the top alike in both modes.
 source /opt/signoff/sdc.tcl
 set slice_clock [at_mean_arrival clk]
 
-# Codes: C1 sits in the south strip under the slice, 5 to 10 um from the pins.
-# 63 + 35 (one buffer and the wire) + 30 = 128 ps, rounded up to 150 ps. The earliest
-# arrival is 31 ps at FF less the 30 ps group skew, so 0 ps.
-set_input_delay {*}$slice_clock -max 150 [get_ports {code_a[*] code_b[*]}]
+# Codes from C1, which the placer puts between C0 at the pins and the slice: 444 ps at the
+# latest. The earliest arrival is 31 ps less the 30 ps group skew, so 0 ps.
+set_input_delay {*}$slice_clock -max 500 [get_ports {code_a[*] code_b[*]}]
 set_input_delay {*}$slice_clock -min 0 [get_ports {code_a[*] code_b[*]}]
 
-# Sequencer, window and reset: registers in the top's west block, up to 700 um from slice 7.
-# 63 + 700 um x 0.45 ps/um + 30 = 408 ps, rounded up to 450 ps.
-set control_inputs [get_ports {rst_n ctl_* coef_valid coef_write coef_lane[*] coef_level[*] coef_wdata[*]}]
-set_input_delay {*}$slice_clock -max 450 $control_inputs
+# Sequencer and window from the top's west side, up to 660 um away for slice 7: 639 ps and
+# 650 ps.
+set control_inputs [get_ports {ctl_* coef_valid coef_write coef_lane[*] coef_level[*] coef_wdata[*]}]
+set_input_delay {*}$slice_clock -max 700 $control_inputs
 set_input_delay {*}$slice_clock -min 0 $control_inputs
 
-# Outputs to C2 in the north strip above the slice: 10 ps of wire, 17 ps setup and the 30 ps
-# group skew give 57 ps, rounded up to 100 ps. At FF, C2 may be clocked 30 ps late and holds
-# for 2 ps, so the outputs must not change within 32 ps of the clock.
-set aligned_outputs [get_ports {out_sample[*] out_error[*] out_valid out_window}]
-set_output_delay {*}$slice_clock -max 100 $aligned_outputs
+# Reset from the one register that feeds every slice: 723 ps.
+set_input_delay {*}$slice_clock -max 800 [get_ports rst_n]
+set_input_delay {*}$slice_clock -min 0 [get_ports rst_n]
+
+# Samples and valid to C2 in the north strip above the slice: 159 ps with C2's setup. At FF,
+# C2 may be clocked 30 ps late and holds for 2 ps, so no output may change within 32 ps of
+# the clock.
+set aligned_outputs [get_ports {out_sample[*] out_valid}]
+set_output_delay {*}$slice_clock -max 200 $aligned_outputs
 set_output_delay {*}$slice_clock -min -32 $aligned_outputs
 
-# Read data and status back to the west block: 700 um x 0.45 ps/um + 17 + 30 = 362 ps,
-# rounded up to 400 ps.
+# Errors into the monitors' squarers above the slice, which take them from the pins
+# unregistered: 774 ps with the setup of the square register.
+set_output_delay {*}$slice_clock -max 800 [get_ports {out_error[*]}]
+set_output_delay {*}$slice_clock -min -32 [get_ports {out_error[*]}]
+
+# Window flag to the monitors' square registers: 243 ps.
+set_output_delay {*}$slice_clock -max 300 [get_ports out_window]
+set_output_delay {*}$slice_clock -min -32 [get_ports out_window]
+
+# Read data and status back to the window and sequencer in the west: 525 ps.
 set returned_outputs [get_ports {coef_rdata[*] stat_ready}]
-set_output_delay {*}$slice_clock -max 400 $returned_outputs
+set_output_delay {*}$slice_clock -max 600 $returned_outputs
 set_output_delay {*}$slice_clock -min -32 $returned_outputs
 
-# Scan chain ends: the neighbouring slice's chain end, or the west block, across up to 250 um
-# of channel and strip. They are given the west block's budgets.
-set_input_delay {*}$slice_clock -max 450 [get_ports {scan_in[*]}]
+# Scan chain ends. scan_in from the west pins reaches slice 0 in 470 ps, and a hop to the
+# next slice or to the top's own flops takes 96 ps.
+set_input_delay {*}$slice_clock -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$slice_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$slice_clock -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$slice_clock -min -32 [get_ports {scan_out[*]}]

@@ -18,6 +18,14 @@ sdc = ["constraints/lin_slice.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
+# The register block keeps both step sizes in ranges whose shift counts (W-16-mu_offset and
+# W-3-mu_slope) fit four bits, so the slice takes the low four bits of their difference and
+# never reads bit 4. The top's port stays five bits wide, as the register map gives it.
+[[allow]]
+what = "unread_input"
+names = ["ctl_mu_offset[4]", "ctl_mu_slope[4]"]
+reason = "shift counts are formed from the low four bits; the register block bounds both step sizes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -25,38 +33,46 @@ stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
 
 # PORT BUDGETS
-# The slice's own budgets, derived from the top's paths (see the slice's SDC).
+# The slice's own budgets, measured on the placed top (see the slice's SDC).
 [[timing.port]]
 name = "code_*"
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "coef_rdata"
-output_ns = [-0.032, 0.4]
+output_ns = [-0.032, 0.6]
 
 [[timing.port]]
 name = "coef_*"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "out_error"
+output_ns = [-0.032, 0.8]
+
+[[timing.port]]
+name = "out_window"
+output_ns = [-0.032, 0.3]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [-0.032, 0.1]
+output_ns = [-0.032, 0.2]
 
 [[timing.port]]
 name = "stat_ready"
-output_ns = [-0.032, 0.4]
+output_ns = [-0.032, 0.6]
 
 [[timing.port]]
 name = "scan_in"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_out"

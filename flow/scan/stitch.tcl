@@ -183,10 +183,10 @@ if {[dict size $flops_by_clock]} {
 }
 
 # STITCH
-# Global placement has already buffered the ports. A chain starts after the input buffer of
-# its head port and ends at the input of the output buffer of its tail port, so that the
-# chain does not run out to the pin and back. Where the RTL tied the tail port low, the tie
-# cell goes.
+# Global placement has already buffered the ports and the long nets. A chain starts after
+# the input buffer of its head port and ends at the input of the output buffer of its tail
+# port, so that it does not run out to the pin and back. Where the RTL tied the tail port low,
+# the tie cell goes.
 proc port_buffer {net direction} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -199,6 +199,25 @@ proc port_buffer {net direction} {
     }
   }
   return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  set loads [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 foreach chain $::env(SCAN_CHAINS) {
@@ -215,6 +234,17 @@ foreach chain $::env(SCAN_CHAINS) {
   set source_net [$tail_pin getNet]
   $tail_pin disconnect
 
+  # The placer's repeaters between the old source and the tail port have no load left, and
+  # go back to the source itself (the last slice's scan_out, or the RTL's tie cell).
+  while {![llength [loads_of $source_net]]} {
+    set driver [driver_of $source_net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $source_net
+    set source_net $input_net
+  }
+
   set head_net [[$block findBTerm $head] getNet]
   if {$head eq $tail} {
     set head_net $source_net
@@ -222,10 +252,10 @@ foreach chain $::env(SCAN_CHAINS) {
     set head_net [[[port_buffer $head_net input] findITerm Y] getNet]
   }
 
-  if {$source_net ne $head_net} {
-    set drivers [$source_net getITerms]
-    if {[llength $drivers] == 1 && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $drivers 0] getInst]
+  if {$source_net ne $head_net && ![llength [loads_of $source_net]]} {
+    set driver [driver_of $source_net]
+    if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
       odb::dbNet_destroy $source_net
     }
   }
