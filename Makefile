@@ -10,7 +10,7 @@ include flow/cells.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(BUILD) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lin_slice/config.mk NUM_CORES=8
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/thaw_lin/config.mk NUM_CORES=4
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/thaw_lin/config.mk NUM_CORES=8
 STAMP = $(PYTHON) flow/stamp.py
 
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -24,10 +24,11 @@ SLICE_INPUTS = flow/lin_slice/config.mk constraints/lin_slice.flow.sdc constrain
 TOP = $(RESULTS)/thaw_lin/base
 TOP_INPUTS = flow/thaw_lin/config.mk constraints/thaw_lin.flow.sdc constraints/thaw_lin.func.sdc
 ABSTRACT = $(BUILD)/abstract/lin_slice
+ABSTRACT_PLACED = $(BUILD)/abstract_placed/lin_slice
 ABSTRACT_CORNERS = SS TT FF
 
 .PHONY: all lin_slice thaw_lin FORCE
-all: thaw_lin-place
+all: thaw_lin-final
 FORCE:
 
 # STAGES
@@ -57,12 +58,28 @@ $(eval $(call flow_stage,lin_slice,place,global-place,flow/report_timing.tcl,$(S
   $(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
   $(SLICE_ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb))
 
-# The slice's abstract for the top: the LEF of the placed slice and one Liberty model a
-# corner, each written in a session of its own.
-$(eval $(call flow_stage,lin_slice,abstract,place,flow/abstract.tcl constraints/lin_slice.flow.sdc,\
+$(eval $(call flow_stage,lin_slice,cts,place,$(wildcard flow/cts/*.tcl) flow/lin_slice/config.mk,$(SLICE)/4_cts.odb,\
+  $(SLICE_ORFS) do-cts))
+$(eval $(call flow_stage,lin_slice,grt,cts,,$(SLICE)/5_1_grt.odb,\
+  $(SLICE_ORFS) do-5_1_grt))
+$(eval $(call flow_stage,lin_slice,route,grt,,$(SLICE)/5_route.odb,\
+  $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,lin_slice,final,route,,$(SLICE)/6_final.gds,\
+  $(SLICE_ORFS) do-finish do-gds))
+
+# The slice's abstracts for the top: the LEF, and one Liberty model a corner, each written in
+# a session of its own. The routed one serves the top's flow and sign-off. CI times the top's
+# netlist against the one from the placed slice.
+$(eval $(call flow_stage,lin_slice,abstract,final,flow/abstract.tcl constraints/lin_slice.flow.sdc,\
   $(ABSTRACT)/lin_slice.lef,\
   for corner in $(ABSTRACT_CORNERS); do \
-    ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_ODB=$(SLICE)/3_place.odb \
+    ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_ODB=$(SLICE)/6_final.odb \
+    ABSTRACT_SPEF=$(SLICE)/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    $(OPENROAD) -exit -no_init -threads 4 flow/abstract.tcl || exit 1; done))
+$(eval $(call flow_stage,lin_slice,abstract-placed,place,flow/abstract.tcl constraints/lin_slice.flow.sdc,\
+  $(ABSTRACT_PLACED)/lin_slice.lef,\
+  for corner in $(ABSTRACT_CORNERS); do \
+    ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(ABSTRACT_PLACED) ABSTRACT_ODB=$(SLICE)/3_place.odb \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
     $(OPENROAD) -exit -no_init -threads 4 flow/abstract.tcl || exit 1; done))
 
@@ -78,13 +95,22 @@ $(eval $(call flow_stage,thaw_lin,place,global-place,flow/report_timing.tcl,$(TO
   $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
   $(TOP_ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb))
 
-lin_slice: lin_slice-place
-thaw_lin: thaw_lin-place
+$(eval $(call flow_stage,thaw_lin,cts,place,$(wildcard flow/cts/*.tcl) flow/thaw_lin/config.mk,$(TOP)/4_cts.odb,\
+  $(TOP_ORFS) do-cts))
+$(eval $(call flow_stage,thaw_lin,grt,cts,,$(TOP)/5_1_grt.odb,\
+  $(TOP_ORFS) do-5_1_grt))
+$(eval $(call flow_stage,thaw_lin,route,grt,,$(TOP)/5_route.odb,\
+  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,thaw_lin,final,route,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
+  $(TOP_ORFS) do-finish do-gds))
+
+lin_slice: lin_slice-final
+thaw_lin: thaw_lin-final
 
 # CHECKS
 # CI holds the globally placed slice to its constraints, macros and supplies, and the legalised
 # slice to its floorplan and scan targets.
-.PHONY: ci-place check-floorplan images
+.PHONY: ci-place check-floorplan images images-final slice-budgets
 ci-place: lin_slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=scripts/ci_place_checks.tcl RUN_LOG_NAME_STEM=ci_place_checks \
 	  STAGE_ODB=3_3_place_gp.odb
@@ -95,16 +121,27 @@ check-floorplan:
 	$(OPENROAD) -exit -no_init -threads 4 -python scripts/check_floorplan.py \
 	  --odb $(FLOORPLAN_ODB) --config flow/lin_slice/config.mk --synth $(SLICE)/1_synth.odb
 
-# Pictures of the placed levels, drawn offscreen
+# The top's paths at the slice pins, from which the slice's port budgets are derived
+slice-budgets: thaw_lin-place
+	$(TOP_ORFS) run RUN_SCRIPT=flow/report_slice_budgets.tcl RUN_LOG_NAME_STEM=slice_budgets
+
+# Pictures of the placed and routed levels, drawn offscreen
 images: lin_slice-place thaw_lin-place
 	IMAGE_ODB=$(SLICE)/3_place.odb IMAGE_PNG=build/lin_slice_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
 	IMAGE_ODB=$(TOP)/3_place.odb IMAGE_PNG=build/thaw_lin_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
 
+images-final: thaw_lin-final
+	IMAGE_ODB=$(SLICE)/6_final.odb IMAGE_PNG=build/lin_slice_final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
+	IMAGE_ODB=$(TOP)/6_final.odb IMAGE_PNG=build/thaw_lin_final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
+
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/abstract $(STAMPS)
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/abstract \
+	  $(ABSTRACT_PLACED) $(STAMPS)
 
 # SIGN-OFF
 # Early runs judge each level's constraints before routing: the slice on its globally placed
@@ -113,9 +150,94 @@ clean-flow:
 early-slice: lin_slice-global-place
 	signoff run signoff/lin_slice.toml --early $(SLICE)/3_3_place_gp.odb -j 4 --out build/signoff/early_slice
 
-early-top: thaw_lin-synth
-	signoff run signoff/thaw_lin.toml --early $(TOP)/1_2_yosys.v -j 4 --out build/signoff/early_top
+early-top: thaw_lin-synth lin_slice-abstract-placed
+	signoff run signoff/thaw_lin.toml --early $(TOP)/1_2_yosys.v -D slice_views=$(ABSTRACT_PLACED) \
+	  -j 4 --out build/signoff/early_top
 
 # The landing checks, as CI runs them
 check:
 	bash scripts/run_checks.sh
+
+# Both levels from a clean checkout to GDS, then sign-off on the slice and the top, each in
+# both modes and at both corners, and then the project's own checks. Every step runs, and
+# the target fails if any of them failed. The top's sign-off reads the slice's verdict from
+# build/signoff/lin_slice.
+.PHONY: signoff own-checks views
+signoff: thaw_lin-final
+	status=0; \
+	signoff run signoff/lin_slice.toml -j 8 || status=1; \
+	signoff run signoff/thaw_lin.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty a corner, netlist, extracted parasitics and constraints of both levels.
+VIEWS = build/views
+views: thaw_lin-final lin_slice-abstract
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/lin_slice $(VIEWS)/thaw_lin
+	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(VIEWS)/lin_slice/
+	cp $(ABSTRACT)/lin_slice.lef $(ABSTRACT)/lin_slice_*.lib $(VIEWS)/lin_slice/
+	cp constraints/lin_slice.*.sdc $(VIEWS)/lin_slice/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(VIEWS)/thaw_lin/
+	cp constraints/thaw_lin.*.sdc $(VIEWS)/thaw_lin/
+	for corner in $(ABSTRACT_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS)/thaw_lin VIEW_ODB=$(TOP)/6_final.odb \
+	  VIEW_SPEF=$(TOP)/6_final.spef SLICE_VIEWS=$(ABSTRACT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -exit -no_init -threads 4 flow/top_views.tcl || exit 1; done
+	cd $(VIEWS) && for level in lin_slice thaw_lin; do \
+	  for file in $$level/6_final.*; do mv $$file $$level/$$level.$${file##*.}; done; done
+	cd $(VIEWS) && sha256sum */* > SHA256SUMS
+
+# OWN CHECKS
+# What sign-off does not measure: cell mix, hold buffers, utilisation and the M6 bundles of
+# both routed levels, and the four-state reset simulation. check-selftest feeds each check
+# bad inputs made from the good ones, and fails unless every bad input fails.
+.PHONY: check-layout-slice check-layout-top reset-xcheck check-selftest
+check-layout-slice: lin_slice-abstract
+	mkdir -p build/checks
+	$(OPENROAD) -exit -no_init -threads 2 -python scripts/check_layout.py --level lin_slice \
+	  --odb $(SLICE)/6_final.odb --lef $(ABSTRACT)/lin_slice.lef --report build/checks/layout_lin_slice.txt
+
+check-layout-top: thaw_lin-final
+	mkdir -p build/checks
+	$(OPENROAD) -exit -no_init -threads 2 -python scripts/check_layout.py --level thaw_lin \
+	  --odb $(TOP)/6_final.odb --report build/checks/layout_thaw_lin.txt
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh --out build/checks/reset_xcheck
+
+check-selftest: lin_slice-abstract thaw_lin-final
+	SLICE_ODB=$(SLICE)/6_final.odb TOP_ODB=$(TOP)/6_final.odb SLICE_LEF=$(ABSTRACT)/lin_slice.lef \
+	  CHECKS_DIR=build/checks OPENROAD=$(OPENROAD) bash tests/checks/run.sh
+
+# SCAN SHIFT
+# A pattern through every chain of the routed netlists, the slice alone and inside the top
+.PHONY: scan-shift-slice scan-shift-top scan-shift-negative
+scan-shift-slice: lin_slice-final
+	bash scripts/scan_shift.sh lin_slice $(SLICE)/6_final.v
+
+scan-shift-top: thaw_lin-final
+	bash scripts/scan_shift.sh thaw_lin $(TOP)/6_final.v $(SLICE)/6_final.v
+
+scan-shift-negative: thaw_lin-final
+	bash tests/checks/scan_shift_negative.sh $(SLICE)/6_final.v $(TOP)/6_final.v
+
+# FLAT TIMING
+# Both routed levels timed flat in every mode and corner, with the flat clock report
+# (build/flat/summary.txt). FLAT_SLICE and FLAT_TOP may name sign-off output folders in
+# place of the flow's results.
+FLAT_SLICE ?= $(SLICE)
+FLAT_TOP ?= $(TOP)
+.PHONY: flat-timing flat-selftest
+flat-timing: lin_slice-final thaw_lin-final
+	bash scripts/flat_timing.sh -o build/flat $(FLAT_SLICE) $(FLAT_TOP)
+
+flat-selftest: lin_slice-final thaw_lin-final
+	FLAT_NEGATIVE_WORK=build/flat/negative bash tests/checks/flat_negative.sh
+
+# Every own check of the routed levels. Each runs, and the target fails if any failed.
+OWN_CHECKS = check-layout-slice check-layout-top reset-xcheck scan-shift-slice scan-shift-top flat-timing
+own-checks: thaw_lin-final lin_slice-abstract
+	status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check $$check"; status=1; }; done; \
+	exit $$status

@@ -21,22 +21,64 @@ read_db $::env(ABSTRACT_ODB)
 # CONSTRAINTS
 # The views are written from the flow's constraints without the port drivers, which
 # write_timing_model would count into every arc.
+# Once routed, the budgets count from the tree's mean arrival, as in the flow after the tree,
+# and the arcs carry the extracted wires.
+set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
+set ::clock_tree_built $routed
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 read_sdc constraints/lin_slice.flow.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 source flow/rc.tcl
-
-# At placement the slice's clock is ideal, so its clock wires are estimated without resistance
-# or capacitance. Otherwise the model would carry the unbuffered clock net's delay as an
-# internal clock latency.
-set_wire_rc -clock -resistance 0 -capacitance 0
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name lin_slice_$corner -cell_name lin_slice \
-  $::env(ABSTRACT_DIR)/lin_slice_$corner.lib
+set view $::env(ABSTRACT_DIR)/lin_slice_$corner.lib
+write_timing_model -library_name lin_slice_$corner -cell_name lin_slice $view
+
+# The arcs count from the slice's ideal clock, but the model also takes the delay of the
+# unbuffered clock net as a clock tree path, which the top then subtracts from every arc. At
+# placement those clock tree paths are dropped, so that both levels are timed with ideal
+# clocks alike. The routed view keeps them: they give the tree's insertion, which the top's
+# tree balances against.
+if {!$routed} {
+  set channel [open $view r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set group {}
+  set depth 0
+  set dropped 0
+  foreach line $lines {
+    if {!$depth && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group {}
+    }
+    if {$depth || [regexp {^\s*timing\(\)\s*\{} $line]} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {!$depth} {
+        if {[string match *clock_tree_path* [join $group]]} {
+          incr dropped
+        } else {
+          lappend kept {*}$group
+        }
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped != 2} {
+    error "abstract: expected the two clock tree paths of clk, found $dropped"
+  }
+  set channel [open $view w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+}
 
 # LEF
 # Every layer that the slice uses is blocked over the whole slice, except the M6 bundles that
@@ -56,16 +98,25 @@ if {$corner eq "SS"} {
   }
   set bundles [lsort -integer -index 0 $bundles]
   set die [$block getDieArea]
-  set free_rects {}
+
+  # The bundles' reservation in the slice keeps its own M6 wires a wide-metal spacing away.
+  # The blocked rectangles stop 0.056 um short of each bundle, so that the top's wires on the
+  # bundle's edge tracks keep their spacing to the obstruction too.
+  set margin [expr {round(0.056 * $dbu)}]
+  set blocked_rects {}
   set bottom [$die yMin]
   foreach bundle $bundles {
     lassign $bundle low high
-    lappend free_rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
-      [expr {$bottom / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {$low / double($dbu)}]]
-    set bottom $high
+    lappend blocked_rects [list $bottom [expr {$low - $margin}]]
+    set bottom [expr {$high + $margin}]
   }
-  lappend free_rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
-    [expr {$bottom / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  lappend blocked_rects [list $bottom [$die yMax]]
+  set obstruction_rects {}
+  foreach rect $blocked_rects {
+    lassign $rect low high
+    lappend obstruction_rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+      [expr {$low / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
 
   set channel [open $lef r]
   set lines [split [read $channel] "\n"]
@@ -81,7 +132,7 @@ if {$corner eq "SS"} {
       set in_m6 [expr {$layer eq "M6"}]
       lappend rewritten $line
       if {$in_m6} {
-        lappend rewritten {*}$free_rects
+        lappend rewritten {*}$obstruction_rects
         set replaced 1
       }
       continue

@@ -39,4 +39,15 @@ export TNS_END_PERCENT = 100
 # Clock wires are estimated on M5 (rc.tcl). SRAM clock pins hang on the register tree, not
 # on a macro tree of their own.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts/sram_clocks_off.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts/sram_clocks_on.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# TIMING REPAIR
+# Hold inside a slice reads a few ps worse in the flat run than alone, so the slice is
+# repaired with margin.
+export HOLD_SLACK_MARGIN = 15
+
+# FINISH
+# The SRAM model has no layout.
+export GDS_ALLOW_EMPTY = fake.*

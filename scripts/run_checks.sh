@@ -26,13 +26,16 @@ step() {
 }
 
 # FUNCTION, in the background while the flow runs
-signoff run signoff/thaw_lin.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
+signoff run signoff/thaw_lin.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
   > build/ci/function.log 2>&1 &
 function_job=$!
 
 # MODEL AND VECTORS
 step model python3 model/test_model.py
 step vectors bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases && test -z "$(git status --porcelain -- tests/cases)"'
+
+# FOUR-STATE RESET SIMULATION
+step reset_xcheck make reset-xcheck
 
 # SLICE THROUGH PLACEMENT
 step slice_place make ci-place

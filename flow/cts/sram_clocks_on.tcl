@@ -7,7 +7,8 @@ proc leaf_nets {root_name} {
   set block [ord::get_db_block]
   set nets [list [$block findNet $root_name]]
   set leaves {}
-  foreach net $nets {
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
     set drives_registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -37,6 +38,7 @@ proc driver_location {net} {
   return {}
 }
 
+set ::sram_clocks_on_gate 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   set pin_box [$iterm getBBox]
@@ -52,9 +54,16 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
+  # A gated clock that reaches only SRAMs gets no tree, and the pin goes back on the gate's
+  # own output.
   if {$best eq "NULL"} {
-    error "no register tree leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set best [$block findNet $root_name]
+    if {$best eq "NULL" || [driver_location $best] eq ""} {
+      error "no register tree leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    incr ::sram_clocks_on_gate
   }
   $iterm connect $best
 }
-puts "SRAM clocks: [llength $::sram_clock_pins] pins hung on the register tree"
+puts "SRAM clocks: [llength $::sram_clock_pins] pins hung on the register tree,\
+  $::sram_clocks_on_gate of them straight on their clock gate"

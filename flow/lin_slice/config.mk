@@ -7,6 +7,7 @@ include flow/common.mk
 # The SRAM is a black box from its Liberty view, so rtl/macro/ is not read.
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = constraints/lin_slice.flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB)

@@ -8,6 +8,7 @@ include flow/common.mk
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_BLACKBOXES = lin_slice
 export SDC_FILE = constraints/thaw_lin.flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 # The slice's own files are read too, and the SRAM inside its wrapper must be known to the
 # frontend, so its Liberty view is read as a black box.
@@ -41,3 +42,7 @@ export SCAN_CHAINS = {clk scan_out[0] scan_out[0] rows} {clk scan_out[1] scan_ou
   {clk scan_out[2] scan_out[2] rows} {clk scan_out[3] scan_out[3] rows} \
   {reg_clk scan_in[4] scan_out[4] rows}
 export SCAN_NO_END = *sync/stage_1*
+
+# FINISH
+# The routed slice's layout is merged into the top's.
+export ADDITIONAL_GDS = build/flow/results/asap7/lin_slice/base/6_final.gds
