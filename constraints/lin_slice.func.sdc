@@ -45,8 +45,9 @@ set control_inputs [get_ports {ctl_* coef_valid coef_write coef_lane[*] coef_lev
 set_input_delay {*}$slice_clock -max 700 $control_inputs
 set_input_delay {*}$slice_clock -min 0 $control_inputs
 
-# Reset from the one register that feeds every slice: 723 ps.
-set_input_delay {*}$slice_clock -max 800 [get_ports rst_n]
+# Reset from the slice's own copy of the reset register, placed beside it at the top. The
+# clock gates' enables take it, and their clock pins sit early in the tree.
+set_input_delay {*}$slice_clock -max 300 [get_ports rst_n]
 set_input_delay {*}$slice_clock -min 0 [get_ports rst_n]
 
 # Samples and valid to C2 in the north strip above the slice: 159 ps with C2's setup. At FF,

@@ -41,6 +41,7 @@
       "rtl/input_transport.sv",
       "rtl/output_align.sv",
       "rtl/output_register.sv",
+      "rtl/reset_copy.sv",
       "rtl/reset_sync.sv",
       "rtl/sync_2ff.sv",
       "rtl/thaw_lin.sv",

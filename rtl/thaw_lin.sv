@@ -28,7 +28,8 @@ module thaw_lin #(
 
   // Core reset and control
   logic                core_rst_sync_n;
-  logic                core_rst_n;     // slice reset register
+  logic                core_rst_n;     // top's reset register
+  logic [7:0]          slice_rst_n;    // one copy a slice
   logic                reg_rst_sync_n;
   logic                core_ready;
   logic                init_done;
@@ -94,10 +95,19 @@ module thaw_lin #(
     .rst_sync_n (core_rst_sync_n)
   );
 
-  // One register feeds every slice and the top's own core logic, so that all of them leave
-  // reset on the same edge.
+  // The top's core logic and every slice take the synchronised reset through one register
+  // stage, so that all of them leave reset on the same edge. Each slice has a copy of its
+  // own, placed near it, because the slice's clock gates need the reset early in the cycle.
   always_ff @(posedge clk) begin
     core_rst_n <= core_rst_sync_n;
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_slice_reset
+    reset_copy u_copy (
+      .clk       (clk),
+      .rst_in_n  (core_rst_sync_n),
+      .rst_out_n (slice_rst_n[i])
+    );
   end
 
   reset_sync u_reg_reset_sync (
@@ -158,7 +168,7 @@ module thaw_lin #(
 
   lin_slice u_slice_0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[0]),
     .code_a        (code_a_c1[0 +: 24]),
     .code_b        (code_b_c1[0 +: 24]),
     .ctl_window    (ctl_window),
@@ -183,7 +193,7 @@ module thaw_lin #(
 
   lin_slice u_slice_1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[1]),
     .code_a        (code_a_c1[24 +: 24]),
     .code_b        (code_b_c1[24 +: 24]),
     .ctl_window    (ctl_window),
@@ -208,7 +218,7 @@ module thaw_lin #(
 
   lin_slice u_slice_2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[2]),
     .code_a        (code_a_c1[48 +: 24]),
     .code_b        (code_b_c1[48 +: 24]),
     .ctl_window    (ctl_window),
@@ -233,7 +243,7 @@ module thaw_lin #(
 
   lin_slice u_slice_3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[3]),
     .code_a        (code_a_c1[72 +: 24]),
     .code_b        (code_b_c1[72 +: 24]),
     .ctl_window    (ctl_window),
@@ -258,7 +268,7 @@ module thaw_lin #(
 
   lin_slice u_slice_4 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[4]),
     .code_a        (code_a_c1[96 +: 24]),
     .code_b        (code_b_c1[96 +: 24]),
     .ctl_window    (ctl_window),
@@ -283,7 +293,7 @@ module thaw_lin #(
 
   lin_slice u_slice_5 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[5]),
     .code_a        (code_a_c1[120 +: 24]),
     .code_b        (code_b_c1[120 +: 24]),
     .ctl_window    (ctl_window),
@@ -308,7 +318,7 @@ module thaw_lin #(
 
   lin_slice u_slice_6 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[6]),
     .code_a        (code_a_c1[144 +: 24]),
     .code_b        (code_b_c1[144 +: 24]),
     .ctl_window    (ctl_window),
@@ -333,7 +343,7 @@ module thaw_lin #(
 
   lin_slice u_slice_7 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (slice_rst_n[7]),
     .code_a        (code_a_c1[168 +: 24]),
     .code_b        (code_b_c1[168 +: 24]),
     .ctl_window    (ctl_window),

@@ -40,7 +40,7 @@ input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "ctl_*"

@@ -226,11 +226,21 @@ foreach chain $::env(SCAN_CHAINS) {
 
   set tail_net [[$block findBTerm $tail] getNet]
   set tail_buffer [port_buffer $tail_net output]
-  if {$tail_buffer ne "NULL"} {
-    set tail_pin [$tail_buffer findITerm A]
-  } else {
-    set tail_pin [$block findBTerm $tail]
+  # A port that the RTL tied low gets no buffer from the placer, so the chain's end gets one
+  # of its own at the pin.
+  if {$tail_buffer eq "NULL"} {
+    set port [$block findBTerm $tail]
+    set tail_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+      "[regsub -all {[][]} $tail _]buffer"]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $tail_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $tail_buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "[regsub -all {[][]} $tail _]port"]
+    $port connect $port_net
+    [$tail_buffer findITerm Y] connect $port_net
+    [$tail_buffer findITerm A] connect $tail_net
   }
+  set tail_pin [$tail_buffer findITerm A]
   set source_net [$tail_pin getNet]
   $tail_pin disconnect
 
