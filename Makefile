@@ -14,8 +14,9 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/thaw_lin/config.mk NUM_CORES=8
 STAMP = $(PYTHON) flow/stamp.py
 
 RTL = $(sort $(wildcard rtl/*.sv))
+SLICE_RTL = $(sort rtl/lin_slice.sv rtl/clock_gate.sv rtl/sram_128x64.sv $(wildcard rtl/slice_*.sv))
 COMMON_INPUTS = flow/common.mk flow/cells.mk $(FLOW_HOME)/Makefile
-SYNTH_INPUTS = $(RTL) $(COMMON_INPUTS) $(wildcard flow/synth/*)
+SYNTH_INPUTS = $(COMMON_INPUTS) $(wildcard flow/synth/*)
 FLOORPLAN_INPUTS = flow/rc.tcl flow/pins.tcl flow/scan/replace.tcl
 PLACE_INPUTS = flow/scan/stitch.tcl
 
@@ -48,7 +49,7 @@ $(1)-$(2): $(STAMPS)/$(1).$(2).done
 endef
 
 # SLICE
-$(eval $(call flow_stage,lin_slice,synth,,$(SYNTH_INPUTS) $(SLICE_INPUTS),$(SLICE)/1_synth.odb,\
+$(eval $(call flow_stage,lin_slice,synth,,$(SLICE_RTL) $(SYNTH_INPUTS) $(SLICE_INPUTS),$(SLICE)/1_synth.odb,\
   $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call flow_stage,lin_slice,floorplan,synth,$(FLOORPLAN_INPUTS) $(wildcard flow/lin_slice/*.tcl),\
   $(SLICE)/2_floorplan.odb,$(SLICE_ORFS) do-floorplan))
@@ -84,7 +85,7 @@ $(eval $(call flow_stage,lin_slice,abstract-placed,place,flow/abstract.tcl const
     $(OPENROAD) -exit -no_init -threads 4 flow/abstract.tcl || exit 1; done))
 
 # TOP
-$(eval $(call flow_stage,thaw_lin,synth,,$(SYNTH_INPUTS) $(TOP_INPUTS),$(TOP)/1_2_yosys.v,\
+$(eval $(call flow_stage,thaw_lin,synth,,$(RTL) $(SYNTH_INPUTS) $(TOP_INPUTS),$(TOP)/1_2_yosys.v,\
   $(TOP_ORFS) do-yosys-canonicalize do-yosys))
 $(STAMPS)/thaw_lin.floorplan.sha: $(STAMPS)/lin_slice.abstract.done
 $(eval $(call flow_stage,thaw_lin,floorplan,synth,$(FLOORPLAN_INPUTS) $(wildcard flow/thaw_lin/*.tcl) \

@@ -335,7 +335,8 @@ Slice ports
 
 ``lin_slice`` has the parameter ``ACC_WIDTH``. Every input is registered on entry and every
 output comes from a register, except ``clk``, ``rst_n``, ``scan_en`` and the scan chain ends.
-``rst_n`` already comes from the top's slice reset register and is used as it arrives.
+``rst_n`` already comes from the slice's own copy of the top's reset register and is used as it
+arrives.
 
 The top keeps to these rules, and the slice does not check them:
 
@@ -360,7 +361,7 @@ The top keeps to these rules, and the slice does not check them:
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top's slice reset register
+     - synchronous reset from the slice's copy of the top's reset register
    * - ``code_a``
      - in
      - 24

@@ -377,8 +377,10 @@ Resets
 ASAP7 scan flops have no asynchronous reset, so every flop has a synchronous reset or none.
 Datapath flops have no reset.
 
-* ``rst_n`` is sampled by a two-flop synchroniser on clk and reaches every slice through
-  one more register, so all slices leave reset on the same edge.
+* ``rst_n`` is sampled by a two-flop synchroniser on clk and reaches the top's core logic
+  and every slice through one more register stage, so all of them leave reset on the same
+  edge. Each column, a slice and the two monitors above it, has its own copy of that register
+  (``g_column_reset``), placed beside it.
 * ``reg_rst_n`` is sampled by its own two-flop synchroniser on ``reg_clk``.
 * A synchronous reset reaches a clock-gated bank only while its gate is open, so every
   ``clock_gate`` enable is the bank's own enable ORed with its reset.
@@ -396,7 +398,7 @@ Minimum reset lengths, with both clocks running:
      - What it must clear
    * - ``rst_n``
      - 8 clk cycles
-     - two synchroniser stages, the slice reset register, and the sequencer, window and
+     - two synchroniser stages, the reset register stage, and the sequencer, window and
        initialisation state behind them
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
@@ -469,36 +471,58 @@ the skew at the port registers.
 Slice budgets
 ~~~~~~~~~~~~~
 
-The slice's port budgets come from the top's paths at SS, with a flop clock-to-output of 63 ps,
-a setup of 17 ps, about 0.45 ps/um of repeated wire and 30 ps between the top's register
-groups and the slices:
+The slice's port budgets are the longest paths that the slices met on the placed top at SS
+with ideal clocks, measured by ``flow/report_slice_budgets.tcl`` (``make slice-budgets``), plus
+the 30 ps allowed between the top's register groups and the slices, rounded up:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Path at the top
-     - Derivation (ps)
+     - Measured (ps)
      - Budget (ps)
    * - ``code_a``, ``code_b``
-     - from C1 under the slice
-     - 63 + 35 + 30 = 128
-     - input 150
-   * - ``rst_n``, ``ctl_*``, ``coef_*`` inputs
-     - from the west block, up to 700 um
-     - 63 + 315 + 30 = 408
-     - input 450
-   * - ``out_*``
-     - to C2 above the slice
-     - 10 + 17 + 30 = 57
-     - output 100
+     - from C1, between C0 at the pins and the slice
+     - 352 to 444
+     - input 500
+   * - ``rst_n``
+     - from the slice's own copy of the reset register
+     - not measured yet
+     - input 300
+   * - ``ctl_*``, ``coef_*`` inputs
+     - from the sequencer and window in the west, up to 660 um
+     - 564 to 650
+     - input 700
+   * - ``scan_in``
+     - from the west pins, or the previous slice's ``scan_out``
+     - 470
+     - input 500
+   * - ``out_sample``, ``out_valid``
+     - to C2 above the slice, with its setup
+     - 156 to 159
+     - output 200
+   * - ``out_error``
+     - into the monitors' squarers, unregistered, with the square register's setup
+     - 742 to 774
+     - output 800
+   * - ``out_window``
+     - to the monitors' square registers
+     - 233 to 243
+     - output 300
    * - ``coef_rdata``, ``stat_ready``
-     - to the west block, up to 700 um
-     - 315 + 17 + 30 = 362
+     - to the window and sequencer in the west
+     - 511 to 525
+     - output 600
+   * - ``scan_out``
+     - to the next slice or the top's own flops
+     - 96
      - output 400
 
-At FF the earliest arrivals are 0 ps, and the outputs must hold for 32 ps (30 ps of group
-skew and 2 ps of hold).
+The reset had 723 ps from one register that fed every slice, which left the slice's clock
+gate enables 147 ps short at SS in the first routed pass (run-1). Each slice now has its own
+copy of the register, placed beside it, so 300 ps is kept. At FF the earliest arrivals are 0 ps,
+and the outputs must hold for 32 ps (30 ps of group skew and 2 ps of hold).
 
 Sizes
 -----

@@ -24,6 +24,7 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth/canonicalize.tcl
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
+SLICE_RTL_FILES = $(sort rtl/lin_slice.sv rtl/clock_gate.sv rtl/sram_128x64.sv $(wildcard rtl/slice_*.sv))
 
 # FLOORPLAN
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl

@@ -1,4 +1,4 @@
-// One copy of the core reset register, kept apart so that each slice gets its own.
+// One copy of the core reset register, kept apart so that each column gets its own.
 module reset_copy (
   input  logic clk,
   input  logic rst_in_n,

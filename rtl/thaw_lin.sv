@@ -29,7 +29,7 @@ module thaw_lin #(
   // Core reset and control
   logic                core_rst_sync_n;
   logic                core_rst_n;     // top's reset register
-  logic [7:0]          slice_rst_n;    // one copy a slice
+  logic [7:0]          column_rst_n;   // one copy a column
   logic                reg_rst_sync_n;
   logic                core_ready;
   logic                init_done;
@@ -95,18 +95,19 @@ module thaw_lin #(
     .rst_sync_n (core_rst_sync_n)
   );
 
-  // The top's core logic and every slice take the synchronised reset through one register
-  // stage, so that all of them leave reset on the same edge. Each slice has a copy of its
-  // own, placed near it, because the slice's clock gates need the reset early in the cycle.
+  // The top's core logic, every slice and every monitor take the synchronised reset through
+  // one register stage, so that all of them leave reset on the same edge. Each column (a
+  // slice and the two monitors above it) has a copy of its own, placed near it, because the
+  // clock gates there need the reset early in the cycle.
   always_ff @(posedge clk) begin
     core_rst_n <= core_rst_sync_n;
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_slice_reset
+  for (genvar i = 0; i < 8; i++) begin : g_column_reset
     reset_copy u_copy (
       .clk       (clk),
       .rst_in_n  (core_rst_sync_n),
-      .rst_out_n (slice_rst_n[i])
+      .rst_out_n (column_rst_n[i])
     );
   end
 
@@ -150,7 +151,7 @@ module thaw_lin #(
     for (genvar j = 0; j < 2; j++) begin : g_channel
       convergence_monitor u_monitor (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (column_rst_n[i]),
         .scan_en   (scan_en),
         .error     (error_s6[24*i + 12*j +: 12]),
         .window    (window_s6[i]),
@@ -168,7 +169,7 @@ module thaw_lin #(
 
   lin_slice u_slice_0 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[0]),
+    .rst_n         (column_rst_n[0]),
     .code_a        (code_a_c1[0 +: 24]),
     .code_b        (code_b_c1[0 +: 24]),
     .ctl_window    (ctl_window),
@@ -193,7 +194,7 @@ module thaw_lin #(
 
   lin_slice u_slice_1 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[1]),
+    .rst_n         (column_rst_n[1]),
     .code_a        (code_a_c1[24 +: 24]),
     .code_b        (code_b_c1[24 +: 24]),
     .ctl_window    (ctl_window),
@@ -218,7 +219,7 @@ module thaw_lin #(
 
   lin_slice u_slice_2 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[2]),
+    .rst_n         (column_rst_n[2]),
     .code_a        (code_a_c1[48 +: 24]),
     .code_b        (code_b_c1[48 +: 24]),
     .ctl_window    (ctl_window),
@@ -243,7 +244,7 @@ module thaw_lin #(
 
   lin_slice u_slice_3 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[3]),
+    .rst_n         (column_rst_n[3]),
     .code_a        (code_a_c1[72 +: 24]),
     .code_b        (code_b_c1[72 +: 24]),
     .ctl_window    (ctl_window),
@@ -268,7 +269,7 @@ module thaw_lin #(
 
   lin_slice u_slice_4 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[4]),
+    .rst_n         (column_rst_n[4]),
     .code_a        (code_a_c1[96 +: 24]),
     .code_b        (code_b_c1[96 +: 24]),
     .ctl_window    (ctl_window),
@@ -293,7 +294,7 @@ module thaw_lin #(
 
   lin_slice u_slice_5 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[5]),
+    .rst_n         (column_rst_n[5]),
     .code_a        (code_a_c1[120 +: 24]),
     .code_b        (code_b_c1[120 +: 24]),
     .ctl_window    (ctl_window),
@@ -318,7 +319,7 @@ module thaw_lin #(
 
   lin_slice u_slice_6 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[6]),
+    .rst_n         (column_rst_n[6]),
     .code_a        (code_a_c1[144 +: 24]),
     .code_b        (code_b_c1[144 +: 24]),
     .ctl_window    (ctl_window),
@@ -343,7 +344,7 @@ module thaw_lin #(
 
   lin_slice u_slice_7 (
     .clk           (clk),
-    .rst_n         (slice_rst_n[7]),
+    .rst_n         (column_rst_n[7]),
     .code_a        (code_a_c1[168 +: 24]),
     .code_b        (code_b_c1[168 +: 24]),
     .ctl_window    (ctl_window),

@@ -5,7 +5,7 @@ include flow/common.mk
 
 # SOURCES
 # The SRAM is a black box from its Liberty view, so rtl/macro/ is not read.
-export VERILOG_FILES = $(RTL_FILES)
+export VERILOG_FILES = $(SLICE_RTL_FILES)
 export SDC_FILE = constraints/lin_slice.flow.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
@@ -36,3 +36,6 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = {clk scan_in[0] scan_out[0] columns} {clk scan_in[1] scan_out[1] columns} \
   {clk scan_in[2] scan_out[2] columns} {clk scan_in[3] scan_out[3] columns}
 export SCAN_NO_END = *sync/stage_1*
+
+# CLOCK TREE
+export CTS_BALANCE_TCL = $(FLOW_DIR)/cts/balance.tcl
