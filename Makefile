@@ -98,8 +98,9 @@ $(eval $(call flow_stage,thaw_lin,place,global-place,flow/report_timing.tcl,$(TO
 
 $(eval $(call flow_stage,thaw_lin,cts,place,$(wildcard flow/cts/*.tcl) flow/thaw_lin/config.mk,$(TOP)/4_cts.odb,\
   $(TOP_ORFS) do-cts))
-$(eval $(call flow_stage,thaw_lin,grt,cts,,$(TOP)/5_1_grt.odb,\
-  $(TOP_ORFS) do-5_1_grt))
+include flow/thaw_lin/route.mk
+$(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk,$(TOP)/5_1_grt.odb,\
+  $(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" do-5_1_grt))
 $(eval $(call flow_stage,thaw_lin,route,grt,,$(TOP)/5_route.odb,\
   $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call flow_stage,thaw_lin,final,route,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
@@ -133,11 +134,14 @@ images: lin_slice-place thaw_lin-place
 	IMAGE_ODB=$(TOP)/3_place.odb IMAGE_PNG=build/thaw_lin_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
 
+# The routed pictures are reduced to 64 colours for the run records.
 images-final: thaw_lin-final
-	IMAGE_ODB=$(SLICE)/6_final.odb IMAGE_PNG=build/lin_slice_final.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(SLICE)/6_final.odb IMAGE_PNG=build/lin_slice_final_full.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
-	IMAGE_ODB=$(TOP)/6_final.odb IMAGE_PNG=build/thaw_lin_final.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(TOP)/6_final.odb IMAGE_PNG=build/thaw_lin_final_full.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
+	convert build/lin_slice_final_full.png -resize 70% -colors 64 build/lin_slice_final.png
+	convert build/thaw_lin_final_full.png -colors 64 build/thaw_lin_final.png
 
 .PHONY: clean-flow
 clean-flow:

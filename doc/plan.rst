@@ -520,7 +520,7 @@ the 30 ps allowed between the top's register groups and the slices, rounded up:
      - output 400
 
 The reset had 723 ps from one register that fed every slice, which left the slice's clock
-gate enables 147 ps short at SS in the first routed pass (run-1). Each slice now has its own
+gate enables 147 ps short at SS in the first routed pass (run-1). Each column now has its own
 copy of the register, placed beside it, so 300 ps is kept. At FF the earliest arrivals are 0 ps,
 and the outputs must hold for 32 ps (30 ps of group skew and 2 ps of hold).
 
@@ -542,3 +542,10 @@ slices. ``ACC_WIDTH`` moves the slice by about 190 cells a bit (9,438 cells at 2
 the nearest, which also gives the largest block of 2^14 cycles. The slice stays about 26%
 below its estimate. The top is about twice its estimate, mainly because of the 16 monitors,
 each with a squarer, a 32-bit saturating accumulator and a result register.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit e983dac, after the last changes that the first
+routed pass called for (a copy of the reset register for each column). From here an RTL change
+needs a reason from a report, a review finding or a failing test, and its commit names it.
