@@ -99,8 +99,8 @@ $(eval $(call flow_stage,thaw_lin,place,global-place,flow/report_timing.tcl,$(TO
 $(eval $(call flow_stage,thaw_lin,cts,place,$(wildcard flow/cts/*.tcl) flow/thaw_lin/config.mk,$(TOP)/4_cts.odb,\
   $(TOP_ORFS) do-cts))
 include flow/thaw_lin/route.mk
-$(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk,$(TOP)/5_1_grt.odb,\
-  $(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" do-5_1_grt))
+$(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk flow/route/thaw_lin_layers.tcl,$(TOP)/5_1_grt.odb,\
+  $(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(TOP_PRE_GLOBAL_ROUTE_TCL) do-5_1_grt))
 $(eval $(call flow_stage,thaw_lin,route,grt,,$(TOP)/5_route.odb,\
   $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call flow_stage,thaw_lin,final,route,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
@@ -246,3 +246,9 @@ own-checks: thaw_lin-final lin_slice-abstract
 	status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check $$check"; status=1; }; done; \
 	exit $$status
+
+# The top's supply feed points under the assumed bump array, for sign-off's drop analysis
+.PHONY: bump-sources
+bump-sources: thaw_lin-final
+	$(OPENROAD) -exit -no_init -python scripts/bump_sources.py --odb $(TOP)/6_final.odb \
+	  --out signoff/thaw_lin.power.toml

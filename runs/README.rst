@@ -3,7 +3,8 @@ Runs
 
 One row per run that reached a stage. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps
 setup uncertainty, ideal clocks before the clock tree, and with the scan flops and clock gates in.
-Hold is at FF. A dash means the stage was not reached.
+Hold is at FF. Routed figures are sign-off's where it ran, else the flow's final report. Overflow
+is global route's, DRC the router's and sign-off's deck. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,36 @@ Hold is at FF. A dash means the stage was not reached.
      - -
      - 3,336 own cells, 94,148 die
      - trial_netlist.rst
+   * - run-1
+     - ``lin_slice``
+     - GDS, sign-off (FAIL)
+     - -147.3
+     - -2,770
+     - +4.8
+     - 0
+     - 0
+     - 2,596 cells, 8,762 die
+     - first_pass.rst
+   * - run-1
+     - ``thaw_lin``
+     - global route (stopped)
+     - -285 (repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - first_pass.rst
+   * - run-2
+     - ``lin_slice``
+     - GDS, sign-off (PASS)
+     - +22.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,549 cells, 8,762 die
+     - first_pass.rst
 
-Hold is not repaired before the clock tree, so the hold figures only show where padding will
-be needed.
+In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
+padding would be needed.

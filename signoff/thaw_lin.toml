@@ -1,4 +1,4 @@
-include = "signoff/thaw_lin.limits.toml"
+include = ["signoff/thaw_lin.limits.toml", "signoff/thaw_lin.power.toml"]
 design = "designs/thaw_lin.json"
 patience = 4
 
