@@ -894,6 +894,23 @@ module thaw_lin_tb;
     table_load(15, 1'b1, 99, identity_offset(99), identity_slope());
     window_check(7, 1'b1, 120, identity_offset(120), identity_slope(), "level 120 of channel 7 half B restored");
 
+    // WINDOW WRITES TO HALF B OF CHANNEL 0
+    // The level is written with two different words and each is checked at dout, so a lane
+    // whose table word register misses the window's load fails whatever word it held before.
+    //
+    // Two gated registers of the accumulator lanes cannot be caught at any port with their gate
+    // stuck open, because each is used only on the edge after a load that opens the gate anyway.
+    // The table word register is used by the table write alone, which comes exactly one edge
+    // after the update engine's round or the window command's load for the same lane (window
+    // commands arrive at least four edges apart). The read word register is loaded on the edge
+    // after an accumulator read and used on the next edge only, by the sum register, by the
+    // rounding into the table word or by the window's read data. The extra loads of an open gate
+    // are never used.
+    table_load(0, 1'b1, 116, identity_offset(116) + (32'd400 << (acc_width - 20)), identity_slope() - (32'd300 << (acc_width - 14)));
+    level_traffic(0, 116, 200);
+    table_load(0, 1'b1, 116, identity_offset(116), identity_slope());
+    level_traffic(0, 116, 100);
+
     // ADAPTATION WITH EQUAL HALVES
     // Equal codes give e = 0, so the accumulators and tables stay at identity while blocks run.
     equal_halves = 1'b1;
@@ -956,6 +973,10 @@ module thaw_lin_tb;
     window_check(2, 1'b0, 91, identity_offset(91), identity_slope(), "level 91 after the adaptation blocks");
     reg_check(ADDR_STATUS, INIT_DONE, ALL_BITS, "STATUS at the end");
     equal_halves = 1'b0;
+
+    // WINDOW WRITE AFTER THE UPDATES
+    table_load(0, 1'b1, 116, identity_offset(116) - (32'd400 << (acc_width - 20)), identity_slope() + (32'd300 << (acc_width - 14)));
+    level_traffic(0, 116, 200);
     repeat (100) @(negedge clk);
   endtask
 
