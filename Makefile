@@ -100,7 +100,8 @@ $(eval $(call flow_stage,thaw_lin,cts,place,$(wildcard flow/cts/*.tcl) flow/thaw
   $(TOP_ORFS) do-cts))
 include flow/thaw_lin/route.mk
 $(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk flow/route/thaw_lin_layers.tcl,$(TOP)/5_1_grt.odb,\
-  $(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(TOP_PRE_GLOBAL_ROUTE_TCL) do-5_1_grt))
+  $(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(TOP_PRE_GLOBAL_ROUTE_TCL) \
+  SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) do-5_1_grt))
 $(eval $(call flow_stage,thaw_lin,route,grt,,$(TOP)/5_route.odb,\
   $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call flow_stage,thaw_lin,final,route,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
