@@ -1,0 +1,176 @@
+First full pass (run-1 and run-2)
+=================================
+
+These runs took both levels from the trial netlist through the clock tree, routing, fill and
+GDS with ``make``, and then through ``signoff run``. They were meant to show what closure must
+fix, so each stage ran to its end however far timing was missed. The slice ran on 8 threads and
+the top on 8. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 30 ps setup
+and 8 ps hold uncertainty and the 10% derate on the SRAM's typical-only view.
+
+Run-1 (commit ec0a014)
+----------------------
+
+The slice routed clean, but sign-off failed on setup, clock skew and slew, two unbuffered scan
+outputs and two unread step-size bits:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.14727 ns (at least 0), rst_n to u_engine/u_gate.u_icg/ENA;
+              49 of 5327 endpoints miss, by 2.77 ns in all
+   FAIL  clocks       7 of 10 items passed
+         fail port_skew/func/SS/clk: 0.076468 ns (at most 0.05), ... 77 of 295 port registers over
+         fail slew/func/TT: 79.287 ps (at most 60), ... 41 of 2392 pins over
+   FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between:
+                      scan_out[0], scan_out[1]
+   FAIL  structure    fail unread_input: ctl_mu_offset[4], ctl_mu_slope[4]
+
+Every other check of the slice passed, among them drc, lvs, ir, equiv, rtl, gatesim, crossings,
+bench, coverage and mutants. Hold passed at every corner (+4.8 ps).
+
+The causes, read from the paths and the clock tree:
+
+* The update engine's gate enable is ``busy | !rst_n``, straight from the port. The port budget
+  for ``rst_n`` was 800 ps, because one register in the west fed all eight slices (723 ps to
+  slice 7), and the gate's clock pin sits about 115 ps ahead of the mean register arrival. The
+  same single register cost the top 168 ps at ``u_slice_7/rst_n``, and the monitors' gate
+  enables in columns 6 and 7 up to 162 ps.
+* The tree builder put the 27 clock gates on a macro tree apart from the 864 ungated flops and
+  did not balance the branches under them. Arrivals at SS ran from 173 ps (SRAM clock pins on
+  the register tree) to 358 ps (flops behind ``sum_clk``), 195 ps of skew. Hold repair then ran
+  out of buffers (``RSZ-0060`` after 3,778), which the flow first stopped on.
+* The placer's port buffers skip outputs that the RTL ties low, so the chains that end on
+  ``scan_out[0]`` and ``scan_out[1]`` drove the pins directly.
+* The register block bounds both step sizes so that their shift counts fit four bits, and the
+  slice reads only those.
+
+The fixes, in commits b790835 and e983dac:
+
+* Each column (a slice and the two monitors above it) has its own copy of the reset register
+  (``g_column_reset``), which leaves reset on the same edge as before. The slice's ``rst_n``
+  budget drops from 800 to 300 ps.
+* ``flow/cts/balance.tcl`` gives each SRAM its own clock driver and pads the early branches to
+  the latest register leaf. On the run-1 tree it took skew from 168 to 24 ps and the largest
+  insertion from 364 to 251 ps at SS, before repair.
+* The scan stitcher gives a tied-low chain end its own output buffer.
+* The two step-size bits are listed under ``[[allow]]`` with the reason.
+
+The top of run-1 was built against the run-1 slice. Its clock tree put the top's registers at
+about 1,011 ps of insertion to match the slices (453 ps to the slice clock pins plus the slices'
+own insertion), 7,138 hold buffers went in after the tree, and setup at global route stood at
+-285 ps with 1,348 endpoints failing, led by the reset paths above.
+
+Run-2 (commit e983dac)
+----------------------
+
+The slice
+~~~~~~~~~
+
+With its own reset copy the slice placed at +55.9 ps, against -18.1 ps before. The balance
+step read, in ``4_1_cts.log``:
+
+.. code-block:: text
+
+   CLOCK BALANCE before slow: skew 114.2 ps, insertion 340.6 ps
+   CLOCK BALANCE before fast: skew 69.2 ps, insertion 195.7 ps
+   CLOCK BALANCE after slow: skew 27.4 ps, insertion 258.4 ps
+   CLOCK BALANCE after fast: skew 21.2 ps, insertion 149.3 ps
+   CLOCK BALANCE 113 buffers added, 41 s
+
+Hold repair then needed 2,957 buffers after the tree and 154 more at global route, against
+3,778 that were not enough in run-1. Global route had no overflow and the router ended with no
+violation. ``signoff run signoff/lin_slice.toml`` gave::
+
+   SIGNOFF PASS lin_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+It ran in a separate checkout of the same commit, so lock and record had nothing to compare
+there. In the project's own checkout both pass. The figures are recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run-1
+     - Run-2
+   * - setup slack, func, SS (ps)
+     - -147.3
+     - +22.3
+   * - hold slack, func, FF (ps)
+     - +4.8
+     - +8.5
+   * - clock skew, register pins (ps)
+     - over 76 at the port registers
+     - 31.4
+   * - mean clock arrival, SS (ps)
+     - -
+     - 216.9
+   * - clock-pin slew, TT (ps)
+     - 79.3
+     - 30.2
+   * - static IR drop
+     - passed
+     - 0.63% (4.4 mV)
+   * - power on the workload (mW)
+     - 77.8
+     - 78.0, of which 68.2 in the SRAMs at their assumed 3 mW
+   * - standard-cell area (um2)
+     - 2,596
+     - 2,549
+   * - DRC violations
+     - 0
+     - 0
+
+The project's own checks on the routed slice (``scripts/check_layout.py``,
+``scripts/scan_shift.sh``)::
+
+   PASS slvt_share lin_slice 15.7% (3,225 *_SL of 20,572 standard cells; ...) limit 25%
+   PASS hold_buffer_area lin_slice 7.21% (183.7 of 2,549.1 um2 ...; 3,111 cells named hold<N> ...) limit under 10%
+   PASS utilisation lin_slice 57.4% (2,549.1 um2 of standard cells and 2,247.2 um2 of 8 SRAMs over a core of 8,354.0 um2 ...) limit 60%
+   PASS m6_reservation lin_slice 31.5% (560 of 1,780 M6 tracks free in 20 bundles of the abstract ...) limit at least 30%
+   PASS m6_bundles_clear lin_slice 0 (M6 shapes of the slice in the 20 free bundles ...) limit 0
+   SCAN SHIFT PASS: lin_slice
+
+The utilisation is 5.4 points over the plan's 52%, from the scan flops, the repairs and the
+hold buffers that came after the core was sized. All 2,957 hold cells after the tree are
+HB1xp67, on SRAM inputs, scan hops and port paths alike. The 154 at global route are BUFx2,
+because the flow's own repair there keeps HB1xp67 barred.
+
+The mutants run still leaves two survivors in the slice, both gates stuck open on registers
+that are always reloaded before they are read (the bench says why, next to the window-write
+check). A third, a window round enable stuck low, is now caught by the bench's window writes to
+channel 0's half B.
+
+The top
+~~~~~~~
+
+The top was built against run-2's routed slice. After detailed placement setup stood at
+-353.3 ps (TNS -11.9 ns), worst at the coefficient window (``win_cmd[8]`` to ``win_lo[8]``,
+through a chain of eight placement buffers that also serves the eight slices' ``coef_*``
+inputs). Repair after the tree brought setup to -2.8 ps at one endpoint, with 7,284 hold
+buffers for 1,997 endpoints.
+
+Global route then failed twice:
+
+.. code-block:: text
+
+   M6              588705        127590           21.67%             2 /  0 / 80
+   Total          4008105        935499           23.34%             3 /  0 / 81
+   [ERROR GRT-0116] Global routing finished with congestion.
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 23%
+
+The overflow lay in the north strip, where the monitors, the returned coefficients and the
+threshold run west to east among the hold buffers. Continuing past it (``-allow_congestion``)
+did not help, because the repairs' incremental routes stop on the same error. With M6 reduced
+by 10% in place of 25% (``flow/route/thaw_lin_layers.tcl``), global route ended with no
+overflow:
+
+.. code-block:: text
+
+   M6              717268        145963           20.35%             0 /  0 /  0
+   Total          4136668        899440           21.74%             0 /  0 /  0
+
+Hold repair at global route then legalised the whole top after each step, and took 13 minutes
+for 10 of its 501 endpoints (worst -101.8 ps at ``g_column[0].u_align/sample_out[23]``, a slice
+output into C2). We stopped it, and this pass skips the flow's repair at the top's global route
+(``flow/thaw_lin/route.mk``). The cause is the top's tree, which clocks the top's registers
+far later than the slices' own registers.

@@ -8,48 +8,53 @@ tables. The block is one hardened slice, `lin_slice`, placed eight times under t
 `thaw_lin`, which holds capture, output alignment, the adaptation sequencer, 16 convergence
 monitors and an asynchronous register port.
 
-![lin_slice after detailed placement: eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_placed.png)
+![lin_slice after routing (run-2): eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_run2.png)
 
-The design is **not signed off**. Both levels have been taken through placement only. The clock
-trees, routing, GDS and the full `signoff run` come next.
+The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` (run-2).
+The top is **not signed off**. Run-2 took it through the clock tree and global route with no
+overflow. Its detailed route, GDS and sign-off had not finished when this was written, and its
+function checks (`--only lock,design,bench,coverage,mutants`) pass.
+
+The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 samples per cycle | 16.0 | bench `workload`, `signoff run --only bench` |
+| Throughput | 16 samples per cycle | 16.0 | bench `workload` |
 | Latency, pins to pins | at most 13 cycles | 11 | bench `workload` |
-| Setup at SS, 1.0 GHz, slice | WNS >= 0 after routing | +229 ps at placement (ideal clocks) | trial-1 |
-| Setup at SS, 1.0 GHz, top | WNS >= 0 after routing | +6.5 ps at placement (ideal clocks) | trial-1 |
-| Hold at FF | met | not repaired yet | - |
-| Slice cells | about 22,000 | 16,327 at synthesis, 18,263 placed with taps | trial-1 |
-| Top cells | about 12,000 | 22,954 at synthesis (see below) | trial-1 |
-| Slice shape and utilisation | 1.5:1 tall, 52% | 76.9 x 113.9 um, 54.4% after placement | trial-1 |
-| Bench coverage and mutants | 90% lines and branches, 26/30 and 14/20 | pass | `signoff run --only bench,coverage,mutants` |
-| Clock skew, insertion, IR drop, SLVT share, hold buffers, DRC, LVS | see the specification | not measured yet | - |
-
-`ACC_WIDTH` is 32, the largest accepted value, because the slice is below its 22,000-cell
-estimate at every accepted width (see doc/plan.rst, Sizes). Nothing was padded or cut.
+| Setup at SS, 1.0 GHz, slice | met after routing | +22.3 ps | run-2, sign-off |
+| Hold at FF, slice | met | +8.5 ps | run-2, sign-off |
+| Slice clock skew and insertion | 50 ps, 300 ps | 31 ps, 217 ps (mean) | run-2, sign-off |
+| Slice static IR drop | 1% | 0.63% | run-2, sign-off |
+| Slice DRC, LVS | clean | clean | run-2, sign-off |
+| Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
+| Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
+| M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
+| Top setup at SS after the tree | met | -2.8 ps at one endpoint, 7,284 hold buffers | run-2, flow |
+| Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and the SRAM's simulation model in `rtl/macro/` |
-| `tests/` | the top-level testbench, and in `tests/cases/` the vectors that the model writes |
+| `tests/` | the top-level testbench, the four-state reset bench, the scan shift bench, the vectors in `tests/cases/` and the own checks' negative tests in `tests/checks/` |
 | `model/` | the bit-exact model, its self-test, the vector generator and the studies |
 | `constraints/` | SDC per level and mode (`func`, `shift`), and the flow's own SDC |
-| `flow/` | ORFS configuration, synthesis, scan, floorplan, pin, macro and power-grid scripts |
-| `scripts/` | own checks: floorplan and scan targets, CI placement checks, the CI runner |
-| `signoff/` | the sign-off configuration of each level, with the specification's locked limits |
+| `flow/` | ORFS configuration and hooks: synthesis, scan, floorplan, pins, macros, power grid, clock tree balance, abstracts and views |
+| `scripts/` | own checks (layout figures, flat timing and clock report, scan shift, reset simulation, floorplan), bump feed points, the CI runner |
+| `signoff/` | the sign-off configuration of each level, with the specification's locked limits, the open items and the recorded figures |
 | `doc/` | the specification (`plan.rst`), the interface and the design review |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Tools
 
 The project needs the machine's OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Python 3 with numpy, and the `signoff` command, which is the project's
-sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
+`read_slang`, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, ImageMagick's `convert`,
+Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Test command
 
@@ -58,21 +63,41 @@ make check
 ```
 
 It runs the model's self-test, regenerates the vectors and compares them with the committed
-ones, runs `signoff run signoff/thaw_lin.toml --only lock,design,bench,mutants`, takes
-`lin_slice` through global placement with the CI placement checks and the floorplan check,
-and runs `signoff run --early` on the placed slice and on the top's synthesised netlist. It
-ends with a line `N passed, N failed`.
+ones, runs the four-state reset simulation, runs
+`signoff run signoff/thaw_lin.toml --only lock,design,bench,coverage,mutants`, takes `lin_slice`
+through placement with the CI placement checks and the floorplan check, and runs
+`signoff run --early` on the placed slice and on the top's synthesised netlist. It ends with a
+line `N passed, N failed`.
 
-Other targets: `make lin_slice-place`, `make thaw_lin-place` (which builds the slice's abstract
-first) and `make images`.
+## Other targets
+
+| Target | What it does |
+|---|---|
+| `make lin_slice`, `make thaw_lin` | a level to routed database and GDS (the top builds the slice and its abstract first) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on `lin_slice` and then `thaw_lin`, then `make own-checks` |
+| `make own-checks` | the project's own checks of the routed levels: layout figures, four-state reset simulation, scan shift at both levels, flat timing with the clock report |
+| `make check-selftest`, `make flat-selftest`, `make scan-shift-negative` | each own check on bad inputs, which must fail |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views` |
+| `make images`, `make images-final` | pictures of the placed and routed levels |
+| `make slice-budgets` | the top's paths at the slice pins, from which the slice's budgets come |
+| `make bump-sources` | the top's supply feed points under the assumed bumps (`signoff/thaw_lin.power.toml`) |
+
+Stages rerun when the content of their inputs changes, not their dates.
 
 ## Open items
 
-- Clock trees, routing, antenna repair, fill, GDS and `signoff run` at both levels.
-- Hold repair, including the SRAM input delay cells.
-- Own scripts for flat timing, the clock report, the SLVT share, hold buffer area and the M6
-  reservation in the slice abstract, the scan shift simulation and the four-state reset
-  simulation.
-- The top's own cell count is about twice its estimate, mainly the 16 monitors' squarers and
-  accumulators (see doc/plan.rst, Sizes).
-- Three mutant survivors that no port can observe are listed in runs/trial_netlist.rst.
+The top's checks that fail are listed in `signoff/pending`, each with its figure, and in
+runs/first_pass.rst with their causes. Beside them:
+
+- The top's clock tree clocks its own registers far later than the slices' registers, which
+  costs thousands of hold buffers on the slice-to-top paths. The plan's trunk, with the top's
+  groups matched to the slices' insertion, is not built yet.
+- The flow's repair at the top's global route is skipped (`flow/thaw_lin/route.mk`), because it
+  legalised the whole top after each hold step.
+- The top's global route keeps more of M6 (10% in place of 25%) to end without overflow.
+- The slice's utilisation is 57.4%, 5.4 points over the plan's 52%.
+- Two slice mutants survive, gates stuck open on registers that are always reloaded before
+  use, and three at the top that no port can observe (runs/trial_netlist.rst, and the bench's
+  comments).
+- The top's feed points come from an assumed bump array of 40 um per rail, not from a chip
+  bump map.
