@@ -174,3 +174,29 @@ for 10 of its 501 endpoints (worst -101.8 ps at ``g_column[0].u_align/sample_out
 output into C2). We stopped it, and this pass skips the flow's repair at the top's global route
 (``flow/thaw_lin/route.mk``). The cause is the top's tree, which clocks the top's registers
 far later than the slices' own registers.
+
+Detailed routing of the top started at 04:47 on 8 threads. The violation count after each
+iteration, from ``5_2_route.log``::
+
+   15197 3457 2701 682 432 314 298 243 178 75 30 25 15 15 6 6 3 3 2 2 2 2 2 2 2 2 2 2 2 1 1 1 1 1 1 1 1 1 1
+
+The first iteration alone took about 25 minutes, and the late ones up to 7 minutes for a single
+marker. It had not ended when this record was written, so the top has no routed database, GDS,
+sign-off layout or timing run, flat timing, top scan shift or top layout figures from this pass.
+Only the top's function checks ran on it::
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+
+What closure must fix at the top, in order:
+
+* A clock trunk that brings the top's register groups to the slices' insertion (about 217 ps
+  below the slice clock pin), not the tree builder's macro tree, which put the top's registers
+  about 340 ps after the slices' own in run-1 and costs over 7,000 hold buffers.
+* Hold repair at global route without a full legalisation after each step, or a tree that
+  leaves little to repair there.
+* The coefficient window's placement: one buffer tree feeds both its own logic and the eight
+  slices' ``coef_*`` pins, which cost 353 ps at placement.
+* Detailed routing time, which the north strip's congestion and the hold buffers drive.
