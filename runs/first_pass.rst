@@ -200,3 +200,22 @@ What closure must fix at the top, in order:
 * The coefficient window's placement: one buffer tree feeds both its own logic and the eight
   slices' ``coef_*`` pins, which cost 353 ps at placement.
 * Detailed routing time, which the north strip's congestion and the hold buffers drive.
+
+The own checks' negative tests
+------------------------------
+
+``tests/checks/run.sh`` ran on run-2's routed slice and on the top after its tree
+(``4_cts.odb``, the latest top database of this pass): 18 of 19 cases passed. Every bad input
+failed as it should (SLVT swapped in at both levels, extra hold cells, extra SRAMs, blocked
+bundles, a wire in a bundle, cut, missing and wrong inputs, and five broken copies of the RTL
+for the reset simulation). The one failure is a real miss of the top, not of the check::
+
+   FAIL hold_buffer_area thaw_lin 10.82% (424.9 of 3,928.9 um2 of standard cells without fill,
+        decap and tap; 7,284 cells named hold<N> ...) limit under 10%
+   PASS slvt_share thaw_lin 16.2% (5,278 *_SL of 32,502 standard cells ...) limit 25%
+
+``tests/checks/scan_shift_negative.sh`` on the routed slice passed its 5 cases (a missing
+netlist, a missing argument, a cut chain, two swapped scan inputs, and a clock gate whose test
+enable is tied low, which only the simulation catches with 291 bit errors). The flat timing's
+negative test was run on the placed stand-in data only (10 of 10 cases), since no routed top
+exists.
