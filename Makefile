@@ -102,8 +102,9 @@ include flow/thaw_lin/route.mk
 $(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk flow/route/thaw_lin_layers.tcl,$(TOP)/5_1_grt.odb,\
   $(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(TOP_PRE_GLOBAL_ROUTE_TCL) \
   SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) do-5_1_grt))
-$(eval $(call flow_stage,thaw_lin,route,grt,,$(TOP)/5_route.odb,\
-  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+include flow/thaw_lin/detail_route.mk
+$(eval $(call flow_stage,thaw_lin,route,grt,flow/thaw_lin/detail_route.mk,$(TOP)/5_route.odb,\
+  $(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAILED_ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call flow_stage,thaw_lin,final,route,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
   $(TOP_ORFS) do-finish do-gds))
 
