@@ -59,7 +59,9 @@ $(eval $(call flow_stage,lin_slice,place,global-place,flow/report_timing.tcl,$(S
   $(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
   $(SLICE_ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb))
 
-$(eval $(call flow_stage,lin_slice,cts,place,$(wildcard flow/cts/*.tcl) flow/lin_slice/config.mk,$(SLICE)/4_cts.odb,\
+SLICE_CTS_SCRIPTS = flow/cts/balance.tcl flow/cts/post_cts.tcl flow/cts/sram_clocks_off.tcl \
+  flow/cts/sram_clocks_on.tcl
+$(eval $(call flow_stage,lin_slice,cts,place,$(SLICE_CTS_SCRIPTS) flow/lin_slice/config.mk,$(SLICE)/4_cts.odb,\
   $(SLICE_ORFS) do-cts))
 $(eval $(call flow_stage,lin_slice,grt,cts,,$(SLICE)/5_1_grt.odb,\
   $(SLICE_ORFS) do-5_1_grt))
@@ -96,12 +98,17 @@ $(eval $(call flow_stage,thaw_lin,place,global-place,flow/report_timing.tcl,$(TO
   $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
   $(TOP_ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb))
 
-$(eval $(call flow_stage,thaw_lin,cts,place,$(wildcard flow/cts/*.tcl) flow/thaw_lin/config.mk,$(TOP)/4_cts.odb,\
-  $(TOP_ORFS) do-cts))
+include flow/thaw_lin/cts.mk
+TOP_CTS_SCRIPTS = flow/cts/clock_balance.tcl flow/cts/post_cts.tcl flow/cts/sram_clocks_off.tcl \
+  flow/cts/sram_clocks_on.tcl flow/cts/trunk_lib.tcl flow/cts/trunk_pre.tcl flow/cts/trunk.tcl
+$(eval $(call flow_stage,thaw_lin,cts,place,$(TOP_CTS_SCRIPTS) flow/thaw_lin/config.mk flow/thaw_lin/cts.mk,\
+  $(TOP)/4_cts.odb,$(TOP_ORFS) $(TOP_CTS_SETTINGS) do-cts))
 include flow/thaw_lin/route.mk
-$(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk flow/route/thaw_lin_layers.tcl,$(TOP)/5_1_grt.odb,\
+$(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk flow/route/thaw_lin_layers.tcl \
+  flow/route/thaw_lin_repair.tcl,$(TOP)/5_1_grt.odb,\
   $(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(TOP_PRE_GLOBAL_ROUTE_TCL) \
-  SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) do-5_1_grt))
+  SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) POST_GLOBAL_ROUTE_TCL=$(TOP_POST_GLOBAL_ROUTE_TCL) \
+  do-5_1_grt))
 include flow/thaw_lin/detail_route.mk
 $(eval $(call flow_stage,thaw_lin,route,grt,flow/thaw_lin/detail_route.mk,$(TOP)/5_route.odb,\
   $(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAILED_ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
