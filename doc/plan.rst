@@ -464,6 +464,15 @@ clock pins (slice 50 ps, between slices 20 ps, top groups against slices 30 ps).
 pins hang on the register tree, balanced with the flops, with no deliberate offset, and their
 hold is met by delay cells on the SRAM inputs.
 
+At the top the port drives two trunks (``flow/thaw_lin/cts.mk``). The block trunk is a binary
+tree along the south strip to the eight slice clock pins, each pin behind the same stages and
+a buffer of its own. The register trunk reaches one tap in the middle of each strip region,
+south and north over every slice and one in the west block, the north strip through a single
+riser in the channel at the port; each register and clock gate hangs on its nearest tap, and
+the tree builder builds only below the taps and the gates. The register tree is then padded
+to the slices' registers, counting each slice's insertion as the mean of its Liberty view's
+min and max clock tree path, and the gated branches are brought to the same arrival.
+
 Port budgets count from the mean clock arrival at the port registers, so the insertion delay
 does not consume the ``adc_*`` and ``dout_*`` budgets, and ``adc_*`` hold needs padding only for
 the skew at the port registers.

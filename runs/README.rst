@@ -69,6 +69,26 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - 0
      - 2,549 cells, 8,762 die
      - first_pass.rst
+   * - run-2
+     - ``thaw_lin``
+     - GDS, sign-off (FAIL)
+     - -220.6
+     - -12,460
+     - -170.2 (shift), -38.4 (func)
+     - 0
+     - 1 (router), 28,204 V6 in 194 of 966 windows (deck)
+     - 3,929 own cells, 94,148 die
+     - first_pass.rst
+   * - run-3
+     - ``thaw_lin``
+     - global route (detailed route running)
+     - -139.6
+     - -4,543
+     - -10.4
+     - 0
+     - -
+     - 94,148 die
+     - clock_trunk.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.

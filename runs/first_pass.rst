@@ -171,19 +171,106 @@ overflow:
 
 Hold repair at global route then legalised the whole top after each step, and took 13 minutes
 for 10 of its 501 endpoints (worst -101.8 ps at ``g_column[0].u_align/sample_out[23]``, a slice
-output into C2). We stopped it, and this pass skips the flow's repair at the top's global route
-(``flow/thaw_lin/route.mk``). The cause is the top's tree, which clocks the top's registers
-far later than the slices' own registers.
+output into C2). The run was stopped there, and this pass skips the flow's repair at the top's
+global route (``flow/thaw_lin/route.mk``). The cause is the top's tree, which clocks the top's
+registers far later than the slices' own registers.
 
-Detailed routing of the top started at 04:47 on 8 threads. The violation count after each
-iteration, from ``5_2_route.log``::
+Detailed routing of the top first ran from 04:47 for 46 iterations (2 h 37 min on 8 threads)
+and was ended by the session's stop at one marker. The violation count after each iteration,
+from ``5_2_route.log``::
 
    15197 3457 2701 682 432 314 298 243 178 75 30 25 15 15 6 6 3 3 2 2 2 2 2 2 2 2 2 2 2 1 1 1 1 1 1 1 1 1 1
 
-The first iteration alone took about 25 minutes, and the late ones up to 7 minutes for a single
-marker. It had not ended when this record was written, so the top has no routed database, GDS,
-sign-off layout or timing run, flat timing, top scan shift or top layout figures from this pass.
-Only the top's function checks ran on it::
+The 43rd iteration alone took 24 minutes on that one marker. The route was run again from the
+same global route with the router stopped after 34 iterations (commit b9c4997,
+``flow/thaw_lin/detail_route.mk``). It repeated the same counts and ended in 1 h 34 min with
+the same marker, a 7 nm spacing between a signal and the VSS rail on M3::
+
+   violation type: Metal Spacing
+   	srcs: net:VSS net:net10857
+   	bbox = (132.9410, 132.2830) - (132.9480, 132.3170) on Layer M3
+
+Fill, the final report and the GDS followed (``make thaw_lin-final``). The top then ran
+through ``signoff run signoff/thaw_lin.toml`` in two parts, every check but drc with
+``--record``, and drc on its own (the function checks had passed before, see below). The
+first part ended::
+
+   FAIL  slack        20 of 30 items passed
+   fail setup/func/SS: -0.22058 ns (at least 0), core_rst_n$_DFF_P_/QN to
+        u_window/coef_valid[4]$_SDFF_PN0_/D; 177 of 7237 endpoints miss, by 12.46 ns in all
+   fail hold/func/FF: -0.038396 ns (at least 0), u_slice_0/out_sample[23] to
+        g_column[0].u_align/sample_out[23]$_DFF_P_/D; 87 of 7231 endpoints miss
+   fail hold/shift/SS: -0.17023 ns (at least 0), rst_n to u_core_reset_sync/u_sync/stage_1$_DFF_P_/D
+   FAIL  electrical   1 of 13 items passed
+   fail slew/func/SS: 390 pins over; worst u_capture_a/code_out[53]$_DFF_P_/SI 0.8852 ns (at most 0.32)
+   fail capacitance/func/SS: 9 pins over; worst hold8939/Y 43.23 fF (at most 23.04)
+   FAIL  clocks       11 of 16 items passed
+   fail port_skew/func/SS/clk: 0.095612 ns (at most 0.05); 427 of 613 port registers over
+   fail slew/func/TT: 152.22 ps (at most 60), u_window/win_cmd[5]$_SDFF_PN0_/CLK; 7 of 3036 pins over
+   FAIL  routing      5 of 6 items passed
+   fail rules/Metal_Spacing/M3: 1 ... VSS and net10857 at 132.945 132.300 um
+   FAIL  ir           0 of 2 items passed
+   fail drop/VDD: 7.274 % (at most 2), 50.9 mV at u_slice_7 (641.52, 67.113)
+   fail drop/VSS: 8.7897 % (at most 2), 61.5 mV at u_slice_0 (60.912, 66.729)
+   SIGNOFF FAIL thaw_lin (not signed off): 17 passed; failed: routing, ir, slack, clocks,
+   electrical, goals
+
+The 17 that passed are gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, power, lvs, corners, parasitics, sdc, constrained, exceptions and levels. goals failed
+only because the bench, which measures its two figures, was not in that part:
+``--only bench,goals`` then passed both (16 samples a cycle, 11 cycles of latency). The drc part ended::
+
+   FAIL  drc          3 of 4 items passed, 1700 s
+   fail rule/V6.S.1-2-3: 28204 of 'Min. spacing between V6 : 45nm' at (133.48, 132.57) in
+        thaw_lin ... stock blocks have none (in the grid's via arrays, give add_pdn_connect a
+        wider -cut_pitch)
+   note: the deck ran on 194 of the die's 966 windows; --seed draws others
+
+What the misses come from, read from sign-off's paths and the flow's logs:
+
+* The tree builder put nine delay buffers (220 ps) on the port ahead of the top's register
+  tree to match its macro tree, and reached the slices' clock pins through leaf buffers up to
+  163 um away. The flat clock report below shows the result: 821 ps of insertion and 206 ps of
+  skew at SS. Every slow-to-fast mismatch becomes a hold buffer, a port-skew miss or a hold
+  miss where repair ran out (the shift-mode reset input, the slices' outputs into C2).
+* Setup misses at the coefficient window, where the command register's gated clock reaches
+  13 registers spread over the die's height (152 ps of clock slew at ``win_cmd[5]``), and its
+  decode also feeds the eight slices' ``coef_*`` pins through one buffer tree.
+* The electrical misses are long scan hops and hold chains that no repair saw after the tree,
+  since the repair at global route was skipped.
+* The drop peaks at the slices' centres, 7.3% and 8.8% against the top's 2%. Its cause has not
+  been read from the drop map yet. The top's mesh does cross the slices: over ``u_slice_3``
+  each net has 7 M7, 5 M8 and 4 M9 straps, and 147 V6 arrays of two cuts onto the slice's M6
+  supply pins.
+* The deck's V6 spacing misses (28,204 in the 194 windows checked) lie in the top's own grid,
+  whose stacked connection from the M2 rails to the M7 straps has no cut pitch, unlike the
+  slice grid's M6 to M7 connection.
+
+The project's own checks on the routed top::
+
+   PASS slvt_share thaw_lin 16.2% (5,278 *_SL of 32,502 standard cells) limit 25%
+   FAIL hold_buffer_area thaw_lin 10.82% (424.9 of 3,928.9 um2, 7,284 cells named hold<N>)
+        limit under 10%
+   SCAN SHIFT PASS: thaw_lin (5 chains: 5,521, 5,522, 5,521 and 5,521 clk flops through the
+        slices, 87 reg_clk flops)
+
+Flat timing of both routed netlists with the top's and each slice copy's SPEF
+(``scripts/flat_timing.sh``, 197,142 cells)::
+
+   FAIL func SS setup: worst slack -220.6 ps, TNS -14645.7 ps, 210 violating endpoints
+   FAIL func SS clk insertion: 821.1 ps, limit 600 ps, at u_csr_access/u_req_sync/stage_1$_DFF_P_/CLK
+   FAIL func SS clk skew: 206.1 ps over 22213 sinks, limit 100 ps
+   INFO func SS clk: widest slice spread 33.3 ps, slice means 102.0 ps apart
+   INFO func SS clk: top groups up to 120.6 ps from the slices' mean
+   FAIL func FF hold: worst slack -34.1 ps, TNS -1139.5 ps, 114 violating endpoints
+   FAIL func FF clk skew: 174.3 ps over 22213 sinks, limit 100 ps
+   PASS func FF clk insertion: 550.9 ps, limit 600 ps
+   PASS shift SS setup: worst slack 204.3 ps
+   FAIL shift FF hold: worst slack -157.1 ps, TNS -1391.1 ps, 117 violating endpoints
+   PASS reg_clk insertion and skew at SS and FF (197.6 ps and 36.5 ps at SS)
+   FLAT TIMING FAIL
+
+Only the top's function checks had run before the route::
 
    PASS  design       14 of 14 items passed
    PASS  bench        15 of 15 items passed
@@ -192,20 +279,21 @@ Only the top's function checks ran on it::
 
 What closure must fix at the top, in order:
 
-* A clock trunk that brings the top's register groups to the slices' insertion (about 217 ps
-  below the slice clock pin), not the tree builder's macro tree, which put the top's registers
-  about 340 ps after the slices' own in run-1 and costs over 7,000 hold buffers.
-* Hold repair at global route without a full legalisation after each step, or a tree that
-  leaves little to repair there.
-* The coefficient window's placement: one buffer tree feeds both its own logic and the eight
-  slices' ``coef_*`` pins, which cost 353 ps at placement.
-* Detailed routing time, which the north strip's congestion and the hold buffers drive.
+* The plan's clock trunk, with the top's register groups brought to the slices' insertion,
+  in place of the tree builder's macro tree. Run-3 builds it (runs/clock_trunk.rst).
+* Repair at global route that finishes, or a tree that leaves little to repair there.
+* The top's power mesh over the slices, from 7.3% and 8.8% of drop to under 2%, and a cut
+  pitch on its M2 to M7 connection for the deck's V6 spacing.
+* The coefficient window's placement and its gated command register, and its one buffer tree
+  into both its own logic and the eight slices' ``coef_*`` pins.
+* The one spacing marker that the router leaves on M3.
 
 The own checks' negative tests
 ------------------------------
 
 ``tests/checks/run.sh`` ran on run-2's routed slice and on the top after its tree
-(``4_cts.odb``, the latest top database of this pass): 18 of 19 cases passed. Every bad input
+(``4_cts.odb``), and again on the routed top (``6_final.odb``): 18 of 19 cases passed both
+times. Every bad input
 failed as it should (SLVT swapped in at both levels, extra hold cells, extra SRAMs, blocked
 bundles, a wire in a bundle, cut, missing and wrong inputs, and five broken copies of the RTL
 for the reset simulation). The one failure is a real miss of the top, not of the check::
@@ -217,5 +305,6 @@ for the reset simulation). The one failure is a real miss of the top, not of the
 ``tests/checks/scan_shift_negative.sh`` on the routed slice passed its 5 cases (a missing
 netlist, a missing argument, a cut chain, two swapped scan inputs, and a clock gate whose test
 enable is tied low, which only the simulation catches with 291 bit errors). The flat timing's
-negative test was run on the placed stand-in data only (10 of 10 cases), since no routed top
-exists.
+negative test (``tests/checks/flat_negative.sh``) passed its 10 cases on run-2's routed
+netlists and SPEF: missing parasitics and netlists, a black box, a slice net and a slice port
+without parasitics, a cut clock before and after extraction, and limits set loose and tight.

@@ -1,0 +1,133 @@
+The top's clock trunk (run-3)
+=============================
+
+Run-2's top missed hold, port skew and the flat clock budgets because the tree builder put the
+eight slice clock pins and the 57 clock gates on one macro tree, rooted in the north strip,
+and then delayed the top's registers to match it: nine delay buffers (220 ps) on the port
+ahead of the register tree, and leaf buffers up to 163 um from the slice pins they drive. The
+flat clock report of the routed run-2 read 821 ps of insertion and 206 ps of skew at SS, and
+hold repair took 7,284 buffers (10.82% of the top's cell area).
+
+Run-3 (commit d8ebbd5) rebuilds the top from run-2's placed database with the plan's clock
+structure. The slice is run-2's, unchanged. Timing is at SS for setup and FF for hold, as in
+runs/first_pass.rst; the tree-stage figures use placement parasitics, and the global-route
+figures the global routes.
+
+What was built
+--------------
+
+``flow/thaw_lin/cts.mk`` names the settings, and three scripts do the work:
+
+* ``flow/cts/trunk_pre.tcl``, before the tree: the slice clock pins come off the port's net.
+  One tap buffer goes in the middle of each strip region, south and north over each slice and
+  one in the west block (17 taps), and every register and clock gate on the port's net moves to
+  its nearest tap. A register trunk runs from the port to the taps: a binary tree along the
+  south strip, a riser in the channel at the port, and a binary tree along the north strip.
+  The tree builder then builds only below the taps and the clock gates (``-clk_nets``).
+* ``flow/cts/trunk.tcl``, after the tree: the block trunk, a binary tree along a line 4 um
+  below the slice pins from the port to the eight slice clock pins, every pin behind the same
+  five stages and its own buffer 1 um below it.
+* ``flow/cts/clock_balance.tcl``: the slice's balance (``balance.tcl``), extended so that a
+  slice pin counts with the slice's own insertion. That is the mean of the min and max clock
+  tree path in the slice's Liberty view, 191.9 ps at SS and 120.3 ps at FF. The block trunk is
+  balanced as one branch, padded at its root only, and the register tree and the gated
+  branches are brought to the later of the two.
+
+The tree
+--------
+
+From ``4_1_cts.log``, the latest arrival of ``clk`` in ps, slice pins with the slice's
+insertion (SS min/mean/max, then FF)::
+
+   before the balance
+   all sinks                                          2957   303.6  424.7  563.0  187.8  265.2  353.1
+   lin_slice clock pins, with the block's insertion      8   415.7  419.6  423.6  262.1  265.5  268.8
+   ungated flops                                      1306   303.6  364.0  416.9  187.8  228.1  265.7
+   CLOCK BALANCE before slow: skew 259.4 ps, insertion 563.0 ps
+   after the balance
+   all sinks                                          2957   451.0  464.4  491.5  274.5  287.5  311.8
+   lin_slice clock pins, with the block's insertion      8   465.8  469.8  474.0  290.9  294.3  297.8
+   ungated flops                                      1306   453.8  464.5  479.1  274.5  284.9  297.4
+   CLOCK BALANCE after slow: skew 40.5 ps, insertion 491.5 ps
+   CLOCK BALANCE after fast: skew 37.3 ps, insertion 311.8 ps
+   CLOCK BALANCE 784 buffers added, 72 s
+
+The eight slices' pins lie within 8.2 ps of each other (20 ps in the plan), and the mean of
+the top's registers 5.3 ps from the slices' (30 ps). The latest sinks are the 13 registers
+behind the window's command gate, which the placer spread over the die's height (454 to
+491 ps).
+
+Against run-2's tree on the same placement. Run-2's figures were read from its ``4_cts.odb``
+in the same way, as the latest rising arrival at SS with placement parasitics at every
+register clock pin, and at the slice pins plus the slice's 191.9 ps (top registers 679.6 to
+896.3 ps, slice pins 506.0 to 600.8 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after the tree
+     - run-2
+     - run-3
+   * - skew at SS (top registers and slices' registers)
+     - 216.7 ps
+     - 40.5 ps
+   * - insertion at SS
+     - 896.3 ps
+     - 491.5 ps
+   * - hold buffers after the tree
+     - 7,284
+     - 2,234
+   * - setup at SS after repair
+     - -2.8 ps, 1 endpoint
+     - -16.4 ps, 4 endpoints (``u_window/win_hi[26]``)
+   * - global route
+     - 81 overflowing edges at 25% on M6; 0 at 10%, about 50 minutes
+     - 0 overflow at 10% on M6, 82 s
+
+Of the 2,234 hold buffers, the largest groups go to the C0 capture registers' data inputs
+from the converter pins (281) and to scan hops into the monitors and the output registers.
+
+Repair at global route
+----------------------
+
+The flow's own repair at global route (``SKIP_INCREMENTAL_REPAIR = 0``) was tried on run-3's
+tree first. Its repair of design rules inserted 109 buffers on 72 nets, and its reroute of
+the changed nets then stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+on single edges in the north strip near x = 100 to 133 um, where the register port, the
+sequencer and the window have spread out of the west block. ``flow/route/thaw_lin_repair.tcl``
+runs the same repairs once, legalises once and reroutes allowing congestion. In run-3 it
+took 432 s, with no edge left over::
+
+   repair_design    109 buffers on 72 nets with slew or capacitance over the limit
+   repair setup     -62.0 ps left, worst u_window/win_lo[8]
+   repair hold      111 buffers, +3.1 ps
+   after the reroute, global-route parasitics
+   wns max -139.58
+   tns max -4543.15
+   worst slack min -10.44
+
+Setup before the repair stood at -181.3 ps and hold at -42.3 ps. The worst setup path
+starts at ``u_window/win_cmd[8]``, clocked at 600.7 ps at SS through the command gate's
+scattered branch against 432.1 ps at its capture, and runs through the window's decode, whose
+buffer tree also feeds the eight slices' ``coef_*`` pins.
+
+Detailed route
+--------------
+
+Run-3's detailed route started at 09:58 on 8 threads, with the router stopped after 34
+iterations as in run-2. It had not ended when this record was written, so run-3 has no
+routed database, sign-off or flat timing yet.
+
+What is left
+------------
+
+* The window's command register: its gated branch reaches 13 registers spread from the south
+  strip to the north strip. Placing the window's registers together in the west block would
+  shorten both that branch and the decode paths.
+* The top's placement: the register port, sequencer and window spill out of the 20 um west
+  block into the north strip, where the only congestion of run-3's global route lies.
+* Everything in runs/first_pass.rst that the tree does not touch: the top's IR drop, the V6
+  spacing in the top grid, and the router's last marker.

@@ -11,9 +11,10 @@ monitors and an asynchronous register port.
 ![lin_slice after routing (run-2): eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_run2.png)
 
 The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` (run-2).
-The top is **not signed off**. Run-2 took it through the clock tree and global route with no
-overflow. Its detailed route, GDS and sign-off had not finished when this was written, and its
-function checks (`--only lock,design,bench,coverage,mutants`) pass.
+The top is **not signed off**. Run-2 took it to a routed database and GDS, and
+`signoff run signoff/thaw_lin.toml` ends in `SIGNOFF FAIL` on slack, clocks, electrical,
+routing, IR drop and DRC, with the figures below and in runs/first_pass.rst. Its function
+checks (`--only lock,design,bench,coverage,mutants`) pass.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -32,7 +33,15 @@ needs a reason from a report, a review finding or a failing test.
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
 | Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
-| Top setup at SS after the tree | met | -2.8 ps at one endpoint, 7,284 hold buffers | run-2, flow |
+| Top setup at SS after routing | met | **-220.6 ps**, 177 endpoints | run-2, sign-off |
+| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** | run-2, sign-off |
+| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** | run-2, `flat-timing` |
+| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** | run-2, sign-off |
+| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over | run-2, sign-off |
+| Top static IR drop | 2% | **8.79%** (VSS), 7.27% (VDD) | run-2, sign-off |
+| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows); LVS clean | run-2, sign-off |
+| Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** | run-2, `check-layout-top` |
+| Scan shift, slice and top | every chain | PASS (4 x 598; 4 x 5,521 and 87) | run-2, `scan-shift-*` |
 | Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
 
 ## Layout of the repository
@@ -89,12 +98,14 @@ Stages rerun when the content of their inputs changes, not their dates.
 The top's checks that fail are listed in `signoff/pending`, each with its figure, and in
 runs/first_pass.rst with their causes. Beside them:
 
-- The top's clock tree clocks its own registers far later than the slices' registers, which
-  costs thousands of hold buffers on the slice-to-top paths. The plan's trunk, with the top's
-  groups matched to the slices' insertion, is not built yet.
-- The flow's repair at the top's global route is skipped (`flow/thaw_lin/route.mk`), because it
-  legalised the whole top after each hold step.
+- The top's clock tree in run-2 came from the tree builder's macro tree, which delayed the
+  top's registers to match it (821 ps of flat insertion, 206 ps of skew) and cost 7,284 hold
+  buffers. The plan's trunk is built since commit d8ebbd5 (`flow/thaw_lin/cts.mk`); its figures
+  are in runs/clock_trunk.rst, and no routed top with it is signed off yet.
+- The flow's own repair at the top's global route is skipped (`flow/thaw_lin/route.mk`); since
+  commit d8ebbd5 `flow/route/thaw_lin_repair.tcl` repairs once there instead.
 - The top's global route keeps more of M6 (10% in place of 25%) to end without overflow.
+- The top's detailed route stops after 34 iterations with one spacing marker left on M3.
 - The slice's utilisation is 57.4%, 5.4 points over the plan's 52%.
 - Two slice mutants survive, gates stuck open on registers that are always reloaded before
   use, and three at the top that no port can observe (runs/trial_netlist.rst, and the bench's
