@@ -238,10 +238,17 @@ What the misses come from, read from sign-off's paths and the flow's logs:
   decode also feeds the eight slices' ``coef_*`` pins through one buffer tree.
 * The electrical misses are long scan hops and hold chains that no repair saw after the tree,
   since the repair at global route was skipped.
-* The drop peaks at the slices' centres, 7.3% and 8.8% against the top's 2%. Its cause has not
-  been read from the drop map yet. The top's mesh does cross the slices: over ``u_slice_3``
-  each net has 7 M7, 5 M8 and 4 M9 straps, and 147 V6 arrays of two cuts onto the slice's M6
-  supply pins.
+* The drop, 7.3% and 8.8% against the top's 2%, is read at each slice's supply node, and it
+  is as large at all eight (55 to 62 mV on VSS). The top's mesh does cross the slices: over
+  ``u_slice_3`` each net has 7 M7, 5 M8 and 4 M9 straps, and 147 V6 arrays of two cuts onto
+  the slice's M6 supply pins. The largest currents, up to 27.6 mA, leave the feed points along
+  single 1.6 um M9 straps (``ir/VSS.current.csv``), so most of the drop lies in the thin M9
+  next to each bump. Each slice counts with its own run's 78.0 mW, 8.9 W/mm2 over its die
+  against the plan's 3.8, because sign-off adds the limits' 3 mW for each SRAM to the 5.52 mW
+  that the SRAM's Liberty view already gives (8.52 mW each, 68.2 mW a slice), where the
+  specification assumes 3 mW for each SRAM. The mesh needs wider M8 and M9 straps and feed
+  points across each pad: scaled to 3 mW an SRAM (33.8 mW a slice), the drop would still be
+  about 3.8%.
 * The deck's V6 spacing misses (28,204 in the 194 windows checked) lie in the top's own grid,
   whose stacked connection from the M2 rails to the M7 straps has no cut pitch, unlike the
   slice grid's M6 to M7 connection.
