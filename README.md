@@ -112,3 +112,5 @@ runs/first_pass.rst with their causes. Beside them:
   comments).
 - The top's feed points come from an assumed bump array of 40 um per rail, not from a chip
   bump map.
+- The top's grid is widened since commit 6b0c2fc for its IR drop (runs/top_power_grid.rst),
+  judged so far only by the IR check on run-2's regridded database.
