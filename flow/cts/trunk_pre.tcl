@@ -3,6 +3,7 @@
 #  - the block trunk to every block's clock pin (built after the tree, trunk.tcl), and
 #  - the register trunk to one tap above the row and one below it for each block, and one in
 #    the west block, each tap at the middle of its region.
+# A clock gate whose registers lie in several taps' regions is copied into each of them.
 # Every register and clock gate on the port's net moves to its nearest tap, and the tree
 # builder then builds only below the taps and the gates (CTS_ARGS -clk_nets). The trunks'
 # nodes stand on lines across the strips, each at the middle of the taps below it, and the
@@ -59,10 +60,7 @@ foreach inst $blocks {
 set west_ux [expr {[[[lindex $blocks 0] getBBox] xMin] / double($dbu)}]
 lappend taps [list west [expr {($core_lx + $west_ux) / 2}] [expr {($core_ly + $core_uy) / 2}]]
 
-# Each register and gate on the port's net goes to its nearest tap.
-set sinks_of {}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal]} continue
+proc trunk_nearest_tap {iterm taps} {
   lassign [trunk_centre [$iterm getBBox]] x y
   set best ""
   set best_distance inf
@@ -74,7 +72,70 @@ foreach iterm [$port_net getITerms] {
       set best_distance $distance
     }
   }
-  dict lappend sinks_of $best $iterm
+  return $best
+}
+
+# CLOCK GATES BY REGION
+# A clock gate whose registers lie in more than one tap's region gets a copy in each further
+# region, with the same enables, so that no gated branch spans strips (run-3: the window's
+# command gate reached 13 registers from the south strip to the north strip, and clocked
+# them up to 170 ps late).
+set copies 0
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set regions {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      dict lappend regions [trunk_nearest_tap $load $taps] $load
+    }
+  }
+  if {[dict size $regions] < 2} continue
+  set largest ""
+  dict for {region loads} $regions {
+    if {$largest eq "" || [llength $loads] > [llength [dict get $regions $largest]]} {
+      set largest $region
+    }
+  }
+  dict for {region loads} $regions {
+    if {$region eq $largest} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [trunk_centre [$load getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [expr {round($sum_x / [llength $loads] * $dbu)}] \
+      [expr {round($sum_y / [llength $loads] * $dbu)}]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_$region"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    incr copies
+  }
+}
+puts "TRUNK: $copies clock gate copies for registers in further regions"
+
+# Each register and gate on the port's net goes to its nearest tap.
+set sinks_of {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  dict lappend sinks_of [trunk_nearest_tap $iterm $taps] $iterm
 }
 set master [[ord::get_db] findMaster $::env(CTS_TRUNK_CELL)]
 set tap_inputs {south {} north {} west {}}
