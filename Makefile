@@ -173,13 +173,15 @@ check:
 	bash scripts/run_checks.sh
 
 # Both levels from a clean checkout to GDS, then sign-off on the slice and the top, each in
-# both modes and at both corners, and then the project's own checks. Every step runs, and
+# both modes and at both corners, and then the project's own checks. The top's feed points
+# are written again from its routed grid first. Every step runs, and
 # the target fails if any of them failed. The top's sign-off reads the slice's verdict from
 # build/signoff/lin_slice.
 .PHONY: signoff own-checks views
 signoff: thaw_lin-final
 	status=0; \
 	signoff run signoff/lin_slice.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory bump-sources || status=1; \
 	signoff run signoff/thaw_lin.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
