@@ -81,14 +81,24 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - first_pass.rst
    * - run-3
      - ``thaw_lin``
-     - global route (detailed route running)
-     - -139.6
+     - detailed route, stopped at iteration 9
+     - -139.6 (global route)
      - -4,543
      - -10.4
      - 0
-     - -
+     - 131 after iteration 8
      - 94,148 die
      - clock_trunk.rst
+   * - run-4
+     - ``thaw_lin``
+     - global route (detailed route running)
+     - met (global route)
+     - 0
+     - +15.0
+     - 0
+     - -
+     - 94,148 die
+     - clock_trunk.rst, top_power_grid.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.

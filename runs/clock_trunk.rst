@@ -118,8 +118,80 @@ Detailed route
 --------------
 
 Run-3's detailed route started at 09:58 on 8 threads, with the router stopped after 34
-iterations as in run-2. It had not ended when this record was written, so run-3 has no
-routed database, sign-off or flat timing yet.
+iterations as in run-2. It was stopped by hand at its 9th iteration (131 markers after the
+8th) to give its cores to run-4, which carries the same trunk with the changes below. Run-3
+therefore has no routed database, sign-off or flat timing.
+
+Clock gates by region (run-4)
+-----------------------------
+
+The window's command gate reached 13 registers spread from the south strip to the north
+strip, and clocked some of them 170 ps late at global route. ``trunk_pre.tcl`` now copies
+such a gate into each further tap region that its registers reach, with the same enables
+(commit c3fa093). On run-2's placement the copies gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - run-3
+     - with copies
+   * - clock gate copies
+     - 0
+     - 25
+   * - skew at SS
+     - 40.5 ps
+     - 29.5 ps
+   * - insertion at SS
+     - 491.5 ps
+     - 475.1 ps
+   * - setup at SS after repair
+     - -16.4 ps
+     - -8.3 ps
+   * - hold buffers
+     - 2,234
+     - 2,228
+
+Global route of that tree on run-2's placement then overflowed by 80 edges, and the flow's
+reroute after power recovery stopped on GRT-0116. The north strip stays close to its capacity
+on M6.
+
+Run-4 (commit c3fa093) rebuilt the top from its floorplan with these copies and the widened
+grid of runs/top_power_grid.rst. Its placement differs from run-2's, and the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - run-2
+     - run-4
+   * - setup at SS after placement
+     - -353.3 ps
+     - -23.9 ps
+   * - clock gate copies
+     - -
+     - 21
+   * - tree skew and insertion at SS
+     - 216.7 ps, 896.3 ps
+     - 21.1 ps, 464.5 ps
+   * - setup at SS after the tree
+     - -2.8 ps
+     - +0.6 ps
+   * - hold buffers after the tree
+     - 7,284
+     - 2,164
+   * - global route overflow
+     - 0 (at 10% on M6)
+     - 0 (at 10% on M6), 36 s
+   * - repair at global route
+     - skipped
+     - 73 buffers on 50 nets, 203 hold buffers, 120 s
+   * - setup and hold at global route
+     - -170.8 ps, -69.5 ps
+     - met (no negative slack), +15.0 ps
+
+Run-4's detailed route started at 11:09 on 8 threads. It had not ended when this record was
+written, so run-4 has no sign-off yet.
 
 What is left
 ------------

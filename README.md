@@ -14,7 +14,10 @@ The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF P
 The top is **not signed off**. Run-2 took it to a routed database and GDS, and
 `signoff run signoff/thaw_lin.toml` ends in `SIGNOFF FAIL` on slack, clocks, electrical,
 routing, IR drop and DRC, with the figures below and in runs/first_pass.rst. Its function
-checks (`--only lock,design,bench,coverage,mutants`) pass.
+checks (`--only lock,design,bench,coverage,mutants`) pass. Run-4 rebuilds the top with the
+plan's clock trunk and a wider power grid; at global route it met setup and hold with 21 ps of
+clock skew and 2,164 hold buffers (runs/clock_trunk.rst), and its detailed route had not
+ended when this was written.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
