@@ -469,7 +469,8 @@ tree along the south strip to the eight slice clock pins, each pin behind the sa
 a buffer of its own. The register trunk reaches one tap in the middle of each strip region,
 south and north over every slice and one in the west block, the north strip through a single
 riser in the channel at the port; each register and clock gate hangs on its nearest tap, and
-the tree builder builds only below the taps and the gates. The register tree is then padded
+the tree builder builds only below the taps and the gates. A clock gate whose registers lie in
+several taps' regions is copied into each of them, so that no gated branch crosses a slice. The register tree is then padded
 to the slices' registers, counting each slice's insertion as the mean of its Liberty view's
 min and max clock tree path, and the gated branches are brought to the same arrival.
 
