@@ -91,13 +91,13 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - clock_trunk.rst
    * - run-4
      - ``thaw_lin``
-     - global route (detailed route running)
-     - met (global route)
+     - GDS, flat timing
+     - -27.5 (flat)
+     - -81.5 (flat)
+     - -15.8 (flow)
      - 0
-     - +15.0
-     - 0
-     - -
-     - 94,148 die
+     - 0 (router)
+     - 3,664 own cells, 94,148 die
      - clock_trunk.rst, top_power_grid.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where

@@ -190,8 +190,62 @@ grid of runs/top_power_grid.rst. Its placement differs from run-2's, and the fig
      - -170.8 ps, -69.5 ps
      - met (no negative slack), +15.0 ps
 
-Run-4's detailed route started at 11:09 on 8 threads. It had not ended when this record was
-written, so run-4 has no sign-off yet.
+Run-4's detailed route ran from 11:09 for 1 h 56 min on 8 threads and ended with no marker,
+at its 13th iteration. The violation count after each iteration, from ``5_2_route.log``::
+
+   13517 2186 1831 252 93 30 17 17 1 1 1 1 1 0
+
+Fill, the final report and the GDS followed (``make thaw_lin-final``). The flow's final report
+read setup +2.3 ps at SS and hold -15.8 ps (TNS -60 ps) at FF. The project's own checks on the
+routed top::
+
+   PASS slvt_share thaw_lin 18.2% (5,075 *_SL of 27,923 standard cells) limit 25%
+   PASS hold_buffer_area thaw_lin 3.77% (138.0 of 3,663.8 um2, 2,367 cells named hold<N>)
+        limit under 10%
+
+Flat timing of both routed netlists at SS (``scripts/flat_timing.sh``)::
+
+   FAIL func SS setup: worst slack -27.5 ps, TNS -81.5 ps, 6 violating endpoints
+   INFO func SS clk: widest slice spread 33.3 ps, slice means 14.7 ps apart
+   INFO func SS clk: top groups up to 55.4 ps from the slices' mean
+   PASS func SS clk insertion: 516.9 ps, limit 600 ps
+   PASS func SS clk skew: 83.0 ps over 22213 sinks, limit 100 ps
+
+Against run-2's 821.1 ps of insertion and 206.1 ps of skew. At FF the flat run read hold
+-14.7 ps (8 endpoints), skew 51.3 ps and insertion 334.9 ps, and in shift at FF hold -19.7 ps
+(10 endpoints).
+
+``signoff run signoff/thaw_lin.toml`` on run-4, every check but drc (in run-4's checkout,
+whose pending list still held run-2's rows)::
+
+   fail hold/func/FF: -0.014678 ns (at least 0), u_output/dout_sample[7]$_DFF_P_/QN to
+        u_output/dout_sample[11]$_DFF_P_/SI; 7 of 7252 endpoints miss
+   fail hold/shift/FF: -0.017865 ns (at least 0), rst_n to u_core_reset_sync/u_sync/stage_1$_DFF_P_/D;
+        9 of 7254 endpoints miss
+   fail hold/shift/SS: -0.026888 ns (at least 0), rst_n to u_core_reset_sync/u_sync/stage_1$_DFF_P_/D
+   fail slew/func/SS: 36 pins over; worst place4604/A 0.4482 ns (at most 0.32)
+   clocks port_skew/func/SS/clk pass 0.045536 ns (at most 0.05)
+   clocks slew/func/TT pass 43.585 ps (at most 60)
+   routing rules pass 0 violations
+   ir drop/VDD pass 1.5341 % (at most 2); drop/VSS pass 1.8149 % (at most 2)
+
+Setup passed at every corner (+2.3 ps at SS), and so did placement, size, structure, equiv,
+grid, parasitics, corners, crossings, macros, power, gatesim, constrained, exceptions, sdc,
+lvs, rtl and levels. The deck (drc) had covered 22 of its 194 windows at this landing, so
+run-4's DRC, and with it the V6 cut pitch, is not judged yet. Scan shift and the function
+checks were not run on run-4.
+
+What is left at the top:
+
+* Hold after routing, 7 to 27 ps: a few scan hops between neighbouring output registers,
+  which the flow last repaired at global route, and the shift-mode reset input, which the
+  flow's SDC (the functional one) does not time for hold, since there ``rst_n`` has a false
+  hold path.
+* Slew on 36 pins, left by placement buffers on long nets.
+* Setup of -27.5 ps that only the flat run shows, on 6 endpoints.
+* The deck's verdict on the new grid.
+
+.. image:: images/thaw_lin_run4.png
 
 What is left
 ------------

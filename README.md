@@ -14,10 +14,12 @@ The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF P
 The top is **not signed off**. Run-2 took it to a routed database and GDS, and
 `signoff run signoff/thaw_lin.toml` ends in `SIGNOFF FAIL` on slack, clocks, electrical,
 routing, IR drop and DRC, with the figures below and in runs/first_pass.rst. Its function
-checks (`--only lock,design,bench,coverage,mutants`) pass. Run-4 rebuilds the top with the
-plan's clock trunk and a wider power grid; at global route it met setup and hold with 21 ps of
-clock skew and 2,164 hold buffers (runs/clock_trunk.rst), and its detailed route had not
-ended when this was written.
+checks (`--only lock,design,bench,coverage,mutants`) pass. Run-4 rebuilt the top with the
+plan's clock trunk and a wider power grid, and routed it with no marker: flat timing reads
+516.9 ps of insertion and 83.0 ps of skew (limits 600 and 100) and -27.5 ps of setup at SS, and
+hold buffers take 3.77% of the top's cell area (runs/clock_trunk.rst). Its sign-off without the
+deck fails on hold (-14.7 ps at FF, -26.9 ps in shift) and slew (36 pins), and its clocks,
+routing and IR drop pass. The deck's run on it had not ended at this landing.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -36,14 +38,15 @@ needs a reason from a report, a review finding or a failing test.
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
 | Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
-| Top setup at SS after routing | met | **-220.6 ps**, 177 endpoints | run-2, sign-off |
-| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** | run-2, sign-off |
-| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** | run-2, `flat-timing` |
-| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** | run-2, sign-off |
-| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over | run-2, sign-off |
-| Top static IR drop | 2% | **8.79%** (VSS), 7.27% (VDD) | run-2, sign-off |
-| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows); LVS clean | run-2, sign-off |
-| Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** | run-2, `check-layout-top` |
+| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4 | run-2, run-4, sign-off |
+| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4 | run-2, run-4, sign-off |
+| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4 | run-2, run-4, `flat-timing` |
+| Flat setup at SS | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4 | run-2, run-4, `flat-timing` |
+| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4 | run-2, run-4, sign-off |
+| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4 | run-2, run-4, sign-off |
+| Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4 | run-2, run-4, sign-off |
+| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers in run-4, its deck run not ended; LVS clean | run-2, run-4, sign-off |
+| Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4 | run-2, run-4, `check-layout-top` |
 | Scan shift, slice and top | every chain | PASS (4 x 598; 4 x 5,521 and 87) | run-2, `scan-shift-*` |
 | Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
 
@@ -92,7 +95,7 @@ line `N passed, N failed`.
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views` |
 | `make images`, `make images-final` | pictures of the placed and routed levels |
 | `make slice-budgets` | the top's paths at the slice pins, from which the slice's budgets come |
-| `make bump-sources` | the top's supply feed points under the assumed bumps (`signoff/thaw_lin.power.toml`), written from the routed grid; `make signoff` runs it first. The committed file is from run-2's grid |
+| `make bump-sources` | the top's supply feed points under the assumed bumps (`signoff/thaw_lin.power.toml`), written from the routed grid; `make signoff` runs it first. The committed file is from run-4's routed grid |
 
 Stages rerun when the content of their inputs changes, not their dates.
 
