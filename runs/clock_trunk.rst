@@ -232,8 +232,9 @@ whose pending list still held run-2's rows)::
 Setup passed at every corner (+2.3 ps at SS), and so did placement, size, structure, equiv,
 grid, parasitics, corners, crossings, macros, power, gatesim, constrained, exceptions, sdc,
 lvs, rtl and levels. The deck (drc) had covered 22 of its 194 windows at this landing, so
-run-4's DRC, and with it the V6 cut pitch, is not judged yet. Scan shift and the function
-checks were not run on run-4.
+run-4's DRC, and with it the V6 cut pitch, is not judged yet. The scan shift simulation
+passed on all five chains of run-4's netlist, clock gate copies included (4 x 5,521/5,522 and
+87); the function checks were not run again on run-4.
 
 What is left at the top:
 

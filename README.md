@@ -47,7 +47,7 @@ needs a reason from a report, a review finding or a failing test.
 | Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4 | run-2, run-4, sign-off |
 | Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers in run-4, its deck run not ended; LVS clean | run-2, run-4, sign-off |
 | Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4 | run-2, run-4, `check-layout-top` |
-| Scan shift, slice and top | every chain | PASS (4 x 598; 4 x 5,521 and 87) | run-2, `scan-shift-*` |
+| Scan shift, slice and top | every chain | PASS (4 x 598; 4 x 5,521 and 87) | run-2, run-4 (top), `scan-shift-*` |
 | Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
 
 ## Layout of the repository
