@@ -22,5 +22,10 @@ uncertainty_ns = [0.008, 0.030]
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_128x64 = 3.0   # assumed SRAM power at 1 GHz
+# OUTLINE
+# The slice's outline at 52% starting utilisation, fixed at RTL freeze. No power.macro_mw
+# entry: the SRAM's Liberty view already gives 5.52 mW under the workload, above the 3 mW
+# per SRAM that the drop is specified at, and an entry would be added to it.
+[[goal]]
+figure = "die_area_um2"
+max = 8800

@@ -58,3 +58,9 @@ min = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# OUTLINE
+# Eight slice outlines in a row, channels of at most 12 um, and the strips and west block.
+[[goal]]
+figure = "die_area_um2"
+max = 100000
