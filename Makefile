@@ -100,7 +100,8 @@ $(eval $(call flow_stage,thaw_lin,place,global-place,flow/report_timing.tcl,$(TO
 
 include flow/thaw_lin/cts.mk
 TOP_CTS_SCRIPTS = flow/cts/clock_balance.tcl flow/cts/post_cts.tcl flow/cts/sram_clocks_off.tcl \
-  flow/cts/sram_clocks_on.tcl flow/cts/trunk_lib.tcl flow/cts/trunk_pre.tcl flow/cts/trunk.tcl
+  flow/cts/sram_clocks_on.tcl flow/cts/trunk_lib.tcl flow/cts/trunk_pre.tcl flow/cts/trunk.tcl \
+  flow/cts/top_post_cts.tcl
 $(eval $(call flow_stage,thaw_lin,cts,place,$(TOP_CTS_SCRIPTS) flow/thaw_lin/config.mk flow/thaw_lin/cts.mk,\
   $(TOP)/4_cts.odb,$(TOP_ORFS) $(TOP_CTS_SETTINGS) do-cts))
 include flow/thaw_lin/route.mk
@@ -112,7 +113,23 @@ $(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk flow/route/thaw
 include flow/thaw_lin/detail_route.mk
 $(eval $(call flow_stage,thaw_lin,route,grt,flow/thaw_lin/detail_route.mk,$(TOP)/5_route.odb,\
   $(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAILED_ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_stage,thaw_lin,final,route,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
+# The ECO stage (flow/eco/eco.tcl) takes the routed, filled top, extracts it, and repairs
+# design rules, setup and hold with the flow's constraints, which carry the hold checks of
+# both modes. A clean database passes through unchanged. Each mode's own constraints are
+# then read in a session of their own, and their figures written to eco_func.rpt and
+# eco_shift.rpt.
+include flow/thaw_lin/eco.mk
+TOP_REPORTS = $(BUILD)/reports/asap7/thaw_lin/base
+$(eval $(call flow_stage,thaw_lin,eco,route,flow/eco/eco.tcl flow/thaw_lin/eco.mk \
+  constraints/thaw_lin.shift.sdc,$(TOP)/5_route.odb,\
+  $(TOP_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS) \
+    ECO_STEP=repair ECO_ODB=5_3_fillcell.odb ECO_SDC=$(abspath constraints/thaw_lin.flow.sdc) \
+    ECO_OUT=5_route.odb ECO_REPORT=$(abspath $(TOP_REPORTS))/eco_repair.rpt && \
+  for mode in func shift; do \
+    $(TOP_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$$$mode ECO_STEP=check \
+      ECO_ODB=5_route.odb ECO_SDC=$(abspath constraints)/thaw_lin.$$$$mode.sdc \
+      ECO_REPORT=$(abspath $(TOP_REPORTS))/eco_$$$$mode.rpt || exit 1; done))
+$(eval $(call flow_stage,thaw_lin,final,eco,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
   $(TOP_ORFS) do-finish do-gds))
 
 lin_slice: lin_slice-final

@@ -30,6 +30,19 @@ proc set_driving_cell {args} {}
 read_sdc constraints/lin_slice.flow.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
+
+# INPUT SLEW
+# The model's setup and hold checks at the input pins are scalars, taken at one input slew.
+# Without a driver that slew is zero, and a slow edge at a slice pin then costs setup that the
+# model does not show: in run-4, slice 7's ctl_window pin saw 525 ps at SS, and the flat run
+# read its path 62 ps worse than sign-off on the model did. The setup checks are taken at
+# the slew that the top must meet at every input pin, and the hold checks at a sharp edge, so
+# both are bounds for any edge up to that slew. Each input pin carries that slew as its limit
+# (below), so that the top's repair and sign-off hold it.
+set view_input_slew 100
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_input_transition -max $view_input_slew $data_inputs
+set_input_transition -min 0 $data_inputs
 source flow/rc.tcl
 if {$routed} {
   read_spef $::env(ABSTRACT_SPEF)
@@ -79,6 +92,32 @@ if {!$routed} {
   puts -nonewline $channel [join $kept "\n"]
   close $channel
 }
+
+# The input pins' slew limit, in the model's time unit, on every input but the clock.
+set channel [open $view r]
+set lines [split [read $channel] "\n"]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} [join $lines "\n"]]} {
+  error "abstract: $view is not in ps, the input slew limit would be misread"
+}
+set kept {}
+set pin {}
+set limited 0
+foreach line $lines {
+  regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)\s*\{} $line -> pin
+  lappend kept $line
+  if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin ne "clk"} {
+    lappend kept "${indent}max_transition : $view_input_slew;"
+    incr limited
+  }
+}
+if {$limited < [llength $data_inputs]} {
+  error "abstract: slew limit set on $limited pins, fewer than the [llength $data_inputs] data inputs"
+}
+set channel [open $view w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel
+puts "Abstract: input slew limit of $view_input_slew ps on $limited pin and bus groups of $view"
 
 # LEF
 # Every layer that the slice uses is blocked over the whole slice, except the M6 bundles that

@@ -43,6 +43,15 @@ export SCAN_CHAINS = {clk scan_out[0] scan_out[0] rows} {clk scan_out[1] scan_ou
   {reg_clk scan_in[4] scan_out[4] rows}
 export SCAN_NO_END = *sync/stage_1*
 
+# REPAIR MARGINS
+# Run-4 routed with 36 pins over the slew limit at SS, on nets that placement and global
+# route estimated under it, and its hold, met by 15 ps at global route, lost up to 30 ps on
+# scan hops between registers of different clock taps once routed. The top repairs slew and
+# capacitance 20% inside their limits and hold to 30 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 30
+
 # FINISH
 # The routed slice's layout is merged into the top's.
 export ADDITIONAL_GDS = build/flow/results/asap7/lin_slice/base/6_final.gds

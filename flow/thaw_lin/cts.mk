@@ -13,7 +13,9 @@
 # flow if the skew over the top's registers and the slices exceeds 50 ps, the top's share of
 # the plan's 100 ps (20 between slices, 30 top groups against slices), or the insertion 550 ps,
 # the plan's 600 ps less its 50 ps spare.
+# After the tree the top repairs the design rules before timing (flow/cts/top_post_cts.tcl).
 TOP_CTS_SETTINGS = PRE_CTS_TCL=$(abspath flow/cts/trunk_pre.tcl) \
+  POST_CTS_TCL=$(abspath flow/cts/top_post_cts.tcl) \
   CTS_BALANCE_TCL=$(abspath flow/cts/trunk.tcl) \
   CTS_TRUNK_MASTER=lin_slice CTS_TRUNK_PIN=clk CTS_TRUNK_CELL=BUFx12f_ASAP7_75t_L \
   CTS_TRUNK_OFFSET=4 CTS_TRUNK_SEGMENT=100 \
