@@ -534,6 +534,28 @@ gate enables 147 ps short at SS in the first routed pass (run-1). Each column no
 copy of the register, placed beside it, so 300 ps is kept. At FF the earliest arrivals are 0 ps,
 and the outputs must hold for 32 ps (30 ps of group skew and 2 ps of hold).
 
+Power
+-----
+
+The static drop is specified at 3% of the 0.7 V supply, 1% inside the slice and 2% in the top's
+grid, with each SRAM taken at 3 mW. Sign-off takes each SRAM at the 5.52 mW that its Liberty
+view gives under the workload, since the limits name no other figure, so the grids are judged
+at that higher load: a slice reads 54.0 mW in all, 44.2 mW of it in its eight SRAMs (sign-off
+of the routed slice, run-2's layout, at the limits fixed at RTL freeze).
+
+* Slice: M5 and M6 straps every 5.4 um over the whole slice (see Floorplan). The drop is
+  judged with ideal supplies on its 21 M6 pin straps per rail: 0.63%.
+* Top: M1 and M2 rails in the strips and the west block, stacked straight up to M7 straps every
+  10.8 um; over each slice a pair of M7 straps every 2.7 um on the slice's M6 pins, one pair
+  centred on the slice; and an M8/M9 mesh of 1.9 um straps, a pair every 5 um, fed at the
+  assumed bumps, 40 um apart for each rail (``make bump-sources``). Each slice's current enters
+  at its M6 pins. Run-4 read 1.53% on VDD and 1.81% on VSS with each slice at its earlier
+  78.0 mW, when sign-off still added an assumed 3 mW to each SRAM's Liberty figure.
+
+The grid's M2-to-M7 and M6-to-M7 via arrays keep a cut pitch of 0.34 by 0.08 um, since
+pdngen's default arrays break the V6 spacing rules, and its M8-to-M9 arrays a pitch of
+0.114 um.
+
 Sizes
 -----
 

@@ -30,10 +30,7 @@ set report_file $::env(ECO_REPORT)
 # LOAD
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The platform's extraction rules, as the final report uses them, read for each corner.
@@ -86,9 +83,15 @@ proc eco_write {channel title figures} {
   flush $channel
 }
 
+# The constraints are read once the wires are extracted: the port budgets count from the
+# register whose clock arrival lies nearest the mean, and that register is chosen from the
+# delays known when the constraints are read.
 set channel [open $report_file w]
 puts $channel "ECO $step on $::env(ECO_ODB) with $::env(ECO_SDC)"
 eco_extract before
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 set before [eco_figures]
 eco_write $channel "before" $before
 
