@@ -246,6 +246,26 @@ proc clock_balance::mean_arrival {inst} {
   return [expr {$sum / [llength $iterms]}]
 }
 
+# A register leaf counts with the registers on its own net only. A clock gate on the same net
+# leads a branch that is balanced on its own, and its registers, a gate's delay later, would
+# hide the leaf's registers from the trim (run-5's first tree: the register port's request
+# synchroniser, two flops on a leaf with the read data gate, stayed 73 ps early).
+proc clock_balance::leaf_arrival {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[driver_output $inst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_buffer $load] || [is_gate $load]} continue
+    set sum [expr {$sum + [slow_arrival $iterm]}]
+    incr count
+  }
+  if {!$count} {
+    return [mean_arrival $inst]
+  }
+  return [expr {$sum / $count}]
+}
+
 # FIGURES
 proc clock_balance::report {label} {
   variable corners
@@ -579,7 +599,7 @@ set branches [concat [lmap iterm $clock_balance::gates {$iterm getInst}] $sram_d
 set taps [clock_balance::taps]
 set latest_leaf 0.0
 foreach leaf $leaves {
-  set latest_leaf [expr {max($latest_leaf, [clock_balance::mean_arrival $leaf])}]
+  set latest_leaf [expr {max($latest_leaf, [clock_balance::leaf_arrival $leaf])}]
 }
 set target $latest_leaf
 foreach inst $branches {
@@ -625,12 +645,16 @@ for {set round 1} {$round <= 8} {incr round} {
   set tolerance [expr {$step / 2 + 1}]
   foreach leaf [concat $leaves $trunk] {
     if {![clock_balance::pads_before [clock_balance::input_of $leaf]]} {
-      set target [expr {max($target, [clock_balance::mean_arrival $leaf] - $tolerance)}]
+      set arrival [expr {$leaf in $leaves ? [clock_balance::leaf_arrival $leaf] :
+        [clock_balance::mean_arrival $leaf]}]
+      set target [expr {max($target, $arrival - $tolerance)}]
     }
   }
   set moves {}
   foreach inst [concat $branches $leaves $trunk] {
-    set offset [expr {[clock_balance::mean_arrival $inst] - $target}]
+    set arrival [expr {$inst in $leaves ? [clock_balance::leaf_arrival $inst] :
+      [clock_balance::mean_arrival $inst]}]
+    set offset [expr {$arrival - $target}]
     set count [expr {max(1, round(abs($offset) / $step))}]
     set input [clock_balance::input_of $inst]
     if {$offset < -$tolerance} {
