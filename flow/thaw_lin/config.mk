@@ -45,12 +45,13 @@ export SCAN_NO_END = *sync/stage_1*
 
 # REPAIR MARGINS
 # Run-4 routed with 36 pins over the slew limit at SS, on nets that placement and global
-# route estimated under it, and its hold, met by 15 ps at global route, lost up to 30 ps on
-# scan hops between registers of different clock taps once routed. The top repairs slew and
-# capacitance 20% inside their limits and hold to 30 ps.
+# route estimated under it. The top repairs slew and capacitance 20% inside their limits.
+# Its hold, met by 15 ps at global route, lost up to 30 ps on a few scan hops between
+# registers of different clock taps once routed; a 30 ps margin before routing took 6,547
+# hold buffers after the tree (2,164 at 15 ps), so the hold margin stays at 15 ps and the ECO
+# stage repairs what routing leaves, with extracted wires.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export HOLD_SLACK_MARGIN = 30
 
 # FINISH
 # The routed slice's layout is merged into the top's.
