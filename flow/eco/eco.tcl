@@ -1,15 +1,6 @@
-# ECO ON THE ROUTED TOP
-# One session of the ECO stage on the routed, filled database, with parasitics extracted from
-# its wires. ECO_STEP names the session:
-#   repair  reads the flow's constraints, which carry the hold checks of both modes
-#           (constraints/thaw_lin.flow.sdc). With no violation at either corner it writes
-#           the routed database through unchanged. Otherwise it removes the fillers, repairs
-#           design rules, setup and hold, legalises only the cells that it added or resized,
-#           removes the wires of every net whose pins changed or moved, routes those nets
-#           globally and then in detail, fills again and writes ECO_OUT.
-#   check   reads one mode's sign-off constraints (ECO_SDC) and writes that mode's slack and
-#           design rule figures at both corners to ECO_REPORT.
-# A session that cannot extract, read or report stops with an error, so the stage fails.
+# ECO_STEP repair reads the flow's constraints, which carry the hold checks of both modes, and
+# passes a clean database through unchanged. ECO_STEP check reads one mode's sign-off
+# constraints and only reports.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set required {ECO_STEP ECO_ODB ECO_SDC ECO_REPORT}
