@@ -193,14 +193,16 @@ check:
 # both modes and at both corners, and then the project's own checks. The top's feed points
 # are written again from its routed grid first. Every step runs, and
 # the target fails if any of them failed. The top's sign-off reads the slice's verdict from
-# build/signoff/lin_slice.
+# build/signoff/lin_slice. The flat run then reads both levels' sign-off netlists and
+# extracted parasitics.
 .PHONY: signoff own-checks views
 signoff: thaw_lin-final
 	status=0; \
 	signoff run signoff/lin_slice.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	signoff run signoff/thaw_lin.toml -j 8 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks FLAT_SLICE=build/signoff/lin_slice \
+	  FLAT_TOP=build/signoff/thaw_lin || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -1,0 +1,141 @@
+Top closure after run-4
+=======================
+
+Run-4 (commit c3fa093) routed the top with no marker and passed clocks, routing and IR drop,
+but missed hold in both modes, slew on 36 pins, and setup in the flat run only
+(runs/clock_trunk.rst). We read each miss on run-4's databases and sign-off reports, fixed
+each at its cause in the flow, and rebuilt the top as run-5. Run-4's figures below come from
+its sign-off output (``build/signoff/thaw_lin``) and its flat run (``build/flat``), both with
+run-4's layout.
+
+Flat setup and the slice's view
+-------------------------------
+
+Sign-off on the slice's timing view read +2.3 ps of setup at SS, the flat run -27.5 ps on six
+endpoints. Five of them end in slices 6 and 7 and start in the west block's sequencer:
+
+=======================================  =============================  ==========  ===========
+Path (flat, func, SS)                     First cell inside the slice    Slew there  Slack (ps)
+=======================================  =============================  ==========  ===========
+``u_sequencer/ctl_window`` to             ``u_slice_7/hold4948/A``       476.6 ps    -27.5
+``u_slice_7/window_s4``
+``u_sequencer/active_config[7]`` to       ``u_slice_7/hold4344/A``       364.8 ps    -24.1
+``u_slice_7/mu_offset[1]``
+``u_sequencer/active_config[14]`` to      ``u_slice_7/hold4288/A``       348.2 ps    -14.3
+``u_slice_7/mu_slope[3]``
+``u_sequencer/active_config[12]`` to      ``u_slice_7/hold4359/A``       381.9 ps    -6.8
+``u_slice_7/mu_slope[1]``
+``u_sequencer/active_config[7]`` to       ``u_slice_6/hold4344/A``       335.8 ps    -6.7
+``u_slice_6/mu_offset[1]``
+``out_error[11]`` of slice 7 to           ``place5442/A`` (top)          186.4 ps    -2.0
+``g_column[7]...u_monitor/square[19]``
+=======================================  =============================  ==========  ===========
+
+The top drives these ``ctl_*`` and ``coef_*`` pins from the west block, up to 660 um away, and
+its last buffer on ``ctl_window`` (``place5261``, BUFx2) drove 49 fF through 151 ps of wire:
+525 ps of slew at the pin in sign-off. The slice's view gives each input pin one scalar
+setup and hold check, taken at the slew of the view's constraints, which had no driver and so
+a sharp edge, and no slew limit. The model therefore charged nothing for a slow edge, and
+nothing repaired it. In the flat run the same edge slows the slice's input hold buffers: the
+``ctl_window`` path ends 62 ps later there than the model's setup check (-42.5 ps) allows.
+
+Fix: the view is written with a 100 ps edge on every data input for its setup checks and a
+sharp edge for its hold checks, and each input pin carries a 100 ps slew limit
+(``flow/abstract.tcl``), so that the top's repair and sign-off hold the slew for which the
+checks stand. Written so from run-2's slice, ``ctl_window``'s setup check moves from -42.5 ps
+to -23.8 ps (-15.5 ps at a 200 ps edge); its hold checks do not change.
+
+The sixth path (``out_error`` into the squarers, unregistered at the top) is long by design,
+774 of its 800 ps budget, and the flat run reads it 2 ps short. It carries no slew miss.
+
+Hold in both modes
+------------------
+
+Sign-off's hold misses in run-4 were of two kinds.
+
+* Scan hops in ``func``, 7 endpoints, worst -14.7 ps at FF: ``u_output/dout_sample[7]`` to
+  ``[11]/SI``. The chain, stitched by location, runs from a register on the west tap
+  (clock at 383.4 ps at SS, 252.4 ps at FF) to one on the north tap over slice 0 (481.6 ps,
+  306.3 ps). The two taps serve different regions, and the balance brings each group to
+  within its share of the slices' mean; a hop across the boundary then sees the whole
+  difference between them as reversed skew. The flow met it by 15 ps at global route, and
+  the routed clock wires took the rest. Nothing repaired hold after the detailed route.
+* ``rst_n`` and ``reg_rst_n`` into their synchronisers in ``shift``, 9 endpoints, -26.9 ps at SS:
+  the flow repaired with the functional constraints, where both resets have no hold check.
+
+Fix: the flow's constraints (``constraints/thaw_lin.flow.sdc``) time hold from both resets
+with the scan test budget, so every repair stage repairs the hold checks of both modes. A 30
+ps hold margin before routing took 6,547 hold buffers after the tree, against 2,164 at 15 ps,
+so the margin stays at 15 ps and a new ECO stage repairs what routing leaves (below).
+
+Slew
+----
+
+The 36 pins over the limit at SS were on 26 nets of 116 to 206 um (bounding box) with small
+drivers: the window's and sequencer's INVx4 outputs of ``coef_wdata``, ``coef_level`` and
+``active_config``, 118 to 140 um each to their first buffer, placement buffers of BUFx2 and
+BUFx3 over 170 to 206 um, wire buffers over 116 to 159 um, and ``out_error`` of slice 7 into
+its monitors' squarer inputs. All of them run along the north strip, where the routed wires
+take longer paths than placement estimated, and only placement and global route had
+repaired them.
+
+Fix: design rules are repaired after the tree as well (``flow/cts/top_post_cts.tcl``), at the
+top with 20% slew and capacitance margins, and again in the ECO stage.
+
+The ECO stage
+-------------
+
+``make`` runs an ECO stage on the routed, filled top (``flow/eco/eco.tcl``). It extracts the
+wires, reads the flow's constraints, and with no violation at either corner writes the
+database through unchanged. Otherwise it repairs design rules (10% margins), setup and hold
+(10 ps), legalises only the cells that it added or resized, removes the wires of every net
+whose pins changed or moved, routes them globally and in detail, and fills again. Each mode's
+sign-off constraints are then read in a session of their own and written to
+``eco_func.rpt`` and ``eco_shift.rpt``. The constraints are read after extraction, since the
+port budgets count from the register nearest the mean clock arrival, chosen from the delays
+known at that point: read before, the shift check chose an earlier register and read -37.9
+ps at FF, against sign-off's -17.9 ps; read after, -23.0 ps.
+
+On run-4's routed database the repair step (stopped before its detailed route) found what
+sign-off had found and repaired it::
+
+   ECO repair on 5_3_fillcell.odb with constraints/thaw_lin.flow.sdc
+   before
+     setup_slow 2.3
+     hold_slow -26.4
+     setup_fast 326.4
+     hold_fast -18.5
+     setup_endpoints 0
+     hold_endpoints 9
+     slew_pins 36
+     cap_pins 0
+   repair: 65 cells added, 134 nets rerouted
+
+The shift check on the same database read 9 endpoints and -23.0 ps at FF, -30.1 ps at SS
+(sign-off: 9 endpoints, -17.9 ps and -26.9 ps), and 36 slew pins, as sign-off did.
+
+The deck on run-4
+-----------------
+
+``signoff run signoff/thaw_lin.toml --only drc`` on run-4's GDS judged no marker in each of
+three draws of 194 of the die's 966 windows:
+
+===========  ===========  ==============  ======================
+Draw         Windows      Judged markers  Time (6 cores)
+===========  ===========  ==============  ======================
+default      194          0               21.5 min
+``--seed 1`` 194          0               23.4 min
+===========  ===========  ==============  ======================
+
+Run-2 had 28,204 V6.S.1-2-3 markers in its 194 windows; the cut pitch on the grid's M2-to-M7
+stacks removes them.
+
+The clock balance in run-5
+--------------------------
+
+Run-5's first tree stopped at 86.3 ps of skew at SS, against the balance's 50 ps. Two flops
+of the register port's request synchroniser, on a west-tap leaf that also drives the read
+data clock gate, stayed 73 ps early: the trim judged each register leaf by the mean of
+everything below it, gated registers included. A leaf now counts with the registers on its
+own net, and the same placement balanced to 27.2 ps at SS and 25.7 ps at FF
+(``flow/cts/clock_balance.tcl``).
