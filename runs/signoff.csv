@@ -8,7 +8,7 @@ lin_slice,excepted_endpoints,0
 lin_slice,exceptions,2
 lin_slice,hold_slack_ns,0.008501
 lin_slice,period_ns,1
-lin_slice,power_mw,78.0118
+lin_slice,power_mw,54.0118
 lin_slice,setup_slack_ns,0.022326
 lin_slice,synth_cells,16319
 lin_slice,timed_endpoints,10900

@@ -10,7 +10,9 @@ monitors and an asynchronous register port.
 
 ![lin_slice after routing (run-2): eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_run2.png)
 
-The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` (run-2).
+The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` on run-2's
+layout, run again at the limits fixed at RTL freeze (commit 5526055), which add the outline and
+take each SRAM at its Liberty figure.
 The top is **not signed off**. Run-2 took it to a routed database and GDS, and
 `signoff run signoff/thaw_lin.toml` ends in `SIGNOFF FAIL` on slack, clocks, electrical,
 routing, IR drop and DRC, with the figures below and in runs/first_pass.rst. Its function
@@ -33,7 +35,8 @@ needs a reason from a report, a review finding or a failing test.
 | Setup at SS, 1.0 GHz, slice | met after routing | +22.3 ps | run-2, sign-off |
 | Hold at FF, slice | met | +8.5 ps | run-2, sign-off |
 | Slice clock skew and insertion | 50 ps, 300 ps | 31 ps, 217 ps (mean) | run-2, sign-off |
-| Slice static IR drop | 1% | 0.63% | run-2, sign-off |
+| Slice outline | at most 8,800 um2 | 8,761.5 um2 | run-2, sign-off |
+| Slice static IR drop | 1% | 0.63% (54.0 mW, 44.2 mW in the SRAMs at their Liberty figure) | run-2, sign-off |
 | Slice DRC, LVS | clean | clean | run-2, sign-off |
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
 | Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
@@ -44,6 +47,7 @@ needs a reason from a report, a review finding or a failing test.
 | Flat setup at SS | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4 | run-2, run-4, `flat-timing` |
 | Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4 | run-2, run-4, sign-off |
 | Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4 | run-2, run-4, sign-off |
+| Top outline | at most 100,000 um2 | 94,148 um2 | run-4, sign-off |
 | Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4 | run-2, run-4, sign-off |
 | Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4; LVS clean | run-2, run-4, sign-off |
 | Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4 | run-2, run-4, `check-layout-top` |
