@@ -31,6 +31,27 @@ Path (flat, func, SS)                     First cell inside the slice    Slew th
 ``g_column[7]...u_monitor/square[19]``
 =======================================  =============================  ==========  ===========
 
+The worst of them in the flat run (``build/flat/func_SS/paths.rpt``), cut to its last stages::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+                      491.8  491.8   clock network delay (propagated)
+                30.5    0.0  491.8 ^ u_sequencer/ctl_window$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+        ...
+        3   49.4  247.6   68.9 1059.9 v place5261/Y (BUFx2_ASAP7_75t_L)
+               476.6  151.5 1211.4 v u_slice_7/hold4948/A (BUFx2_ASAP7_75t_L)
+        1    0.6   26.6   78.6 1290.0 v u_slice_7/hold4948/Y (BUFx2_ASAP7_75t_L)
+        ...
+                13.2    0.0 1409.0 v u_slice_7/window_s4$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+                            1409.0   data arrival time
+                      429.8 1429.8   clock network delay (propagated)
+                      -30.0 1399.8   clock uncertainty
+                      -18.4 1381.4   library setup time
+                             -27.5   slack (VIOLATED)
+
+Sign-off on the model reads the same path to the pin ``u_slice_7/ctl_window`` (524.9 ps of
+slew there), with the slice's clock pin at 1254.4 ps and the model's setup check of -42.5 ps,
+and meets it by 34.0 ps.
+
 The top drives these ``ctl_*`` and ``coef_*`` pins from the west block, up to 660 um away, and
 its last buffer on ``ctl_window`` (``place5261``, BUFx2) drove 49 fF through 151 ps of wire:
 525 ps of slew at the pin in sign-off. The slice's view gives each input pin one scalar
@@ -125,7 +146,15 @@ Draw         Windows      Judged markers  Time (6 cores)
 ===========  ===========  ==============  ======================
 default      194          0               21.5 min
 ``--seed 1`` 194          0               23.4 min
+``--seed 2`` 194          0               27.8 min
 ===========  ===========  ==============  ======================
+
+``scripts/deck_windows.py`` places each window that a run leaves in its folder on the die's
+grid of 69 by 14 windows (9.87 um), by the extent of its cell layer. The three draws cover
+321 of the 966 windows, a third of the die, and share 113 to 122 windows pairwise (two of the
+second seed's windows fall in one grid cell by that placement). They favour the strips: 61 of
+the 69 windows in the south row and 56 and 63 in the two north rows are covered, and 8 to 25
+in each row over the slices.
 
 Run-2 had 28,204 V6.S.1-2-3 markers in its 194 windows; the cut pitch on the grid's M2-to-M7
 stacks removes them.
