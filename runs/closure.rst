@@ -85,7 +85,14 @@ Sign-off's hold misses in run-4 were of two kinds.
   the flow repaired with the functional constraints, where both resets have no hold check.
 
 Fix: the flow's constraints (``constraints/thaw_lin.flow.sdc``) time hold from both resets
-with the scan test budget, so every repair stage repairs the hold checks of both modes. A 30
+with the scan test budget, so every repair stage repairs the hold checks of both modes. They
+already leave ``scan_en`` and ``test_mode`` free, so they hold every check of ``func`` and
+every hold check of ``shift``, whose only other change is its 10 ns clock. We tried to repair
+with each mode's own constraints in one session instead: this OpenROAD reads them with
+``read_sdc -mode`` and takes a scene for each mode and corner (``define_scene``), but
+``estimate_parasitics`` then stopped on an assertion in its capacitance table (tried on the
+slice after its tree; the trial script is not kept). The merged constraints stand in, and the ECO
+stage reads each mode's own constraints to check them. A 30
 ps hold margin before routing took 6,547 hold buffers after the tree, against 2,164 at 15 ps,
 so the margin stays at 15 ps and a new ECO stage repairs what routing leaves (below).
 
