@@ -175,3 +175,41 @@ data clock gate, stayed 73 ps early: the trim judged each register leaf by the m
 everything below it, gated registers included. A leaf now counts with the registers on its
 own net, and the same placement balanced to 27.2 ps at SS and 25.7 ps at FF
 (``flow/cts/clock_balance.tcl``).
+
+Run-5
+-----
+
+Run-5 is built with the flow of commit 0d748e9, from synthesis in an empty build folder. The
+slice's stages were taken over from run-2, since their inputs are unchanged, and its view was
+written again.
+
+==============================  ==================  ==================
+Figure                          Run-4               Run-5
+==============================  ==================  ==================
+Setup after placement, SS       -23.9 ps            +71.7 ps
+Tree skew, SS and FF            21.1 ps             27.2 ps, 25.7 ps
+Tree insertion, SS              464.5 ps            477.7 ps
+Hold buffers after the tree     2,164               2,377
+Global route overflow           0                   0
+After repair at global route    setup met, hold     setup met, hold
+                                +15 ps              +14.9 ps
+Detailed route                  0 markers, 13       0 markers, 2 h 3 min
+                                iterations, 1 h 57
+Routed, extracted (ECO stage)   (sign-off) +2.3     -24.0 ps setup SS (10
+                                ps setup, -14.7 ps  endpoints), -13.9 ps
+                                hold, 36 slew pins  hold FF (11), 34 slew
+                                                    pins
+==============================  ==================  ==================
+
+Routing cost run-5 24 ps of setup against global route, on the window's registers in the west
+block (``u_window/win_hi[8]``, ``win_lo[17]``) and ``coef_wdata`` into slice 7, and 14 ps of
+hold on scan hops. The ECO stage's repair step found them and repaired::
+
+   repair_design: 50 slew violations, 20 buffers in 50 nets
+   repair_timing -setup: 10 endpoints, 11 cells resized (10 Vt swaps), WNS -24.0 to +0.4 ps
+   repair_timing -hold: 38 endpoints, 31 hold buffers, WNS -13.9 to +10.2 ps
+   repair: 51 cells added, 129 nets rerouted
+
+Note that the setup repair in the ECO has no margin, so the new wires can take back the last
+0.4 ps, and that the resizer times the new cells' nets with wire load models (EST-0027), the
+rest from the extracted wires.

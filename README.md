@@ -13,15 +13,15 @@ monitors and an asynchronous register port.
 The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` on run-2's
 layout, run again at the limits fixed at RTL freeze (commit 5526055), which add the outline and
 take each SRAM at its Liberty figure.
-The top is **not signed off**. Run-2 took it to a routed database and GDS, and
-`signoff run signoff/thaw_lin.toml` ends in `SIGNOFF FAIL` on slack, clocks, electrical,
-routing, IR drop and DRC, with the figures below and in runs/first_pass.rst. Its function
-checks (`--only lock,design,bench,coverage,mutants`) pass. Run-4 rebuilt the top with the
-plan's clock trunk and a wider power grid, and routed it with no marker: flat timing reads
-516.9 ps of insertion and 83.0 ps of skew (limits 600 and 100) and -27.5 ps of setup at SS, and
-hold buffers take 3.77% of the top's cell area (runs/clock_trunk.rst). Its sign-off without the
-deck fails on hold (-14.7 ps at FF, -26.9 ps in shift) and slew (36 pins), and its clocks,
-routing, IR drop and the deck (194 of 966 windows) pass.
+The top is **not signed off**. Its best judged layout is run-4 (runs/clock_trunk.rst), routed
+with the plan's clock trunk and a wider power grid and no router marker. Its sign-off passes
+setup (+2.3 ps at SS), clocks, routing, IR drop and the deck (three draws, 321 of 966 windows),
+and fails on hold (-14.7 ps at FF, -26.9 ps in shift) and slew (36 pins). The flat run reads
+516.9 ps of insertion and 83.0 ps of skew (limits 600 and 100) and -27.5 ps of setup at SS.
+The causes and their fixes are in runs/closure.rst: the slice's view now bounds the input
+slew for which its checks stand, the flow's constraints carry the hold checks of both modes,
+design rules are repaired after the tree, and an ECO stage repairs the routed top with
+extracted wires. Run-5 rebuilds the top with them.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -92,7 +92,7 @@ line `N passed, N failed`.
 
 | Target | What it does |
 |---|---|
-| `make lin_slice`, `make thaw_lin` | a level to routed database and GDS (the top builds the slice and its abstract first) |
+| `make lin_slice`, `make thaw_lin` | a level to routed database and GDS (the top builds the slice and its abstract first, and runs its ECO stage on the routed database, with reports in `build/flow/reports/asap7/thaw_lin/base/eco_*.rpt`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on `lin_slice` and then `thaw_lin`, then `make own-checks` |
 | `make own-checks` | the project's own checks of the routed levels: layout figures, four-state reset simulation, scan shift at both levels, flat timing with the clock report |
 | `make check-selftest`, `make flat-selftest`, `make scan-shift-negative` | each own check on bad inputs, which must fail |
@@ -106,21 +106,25 @@ Stages rerun when the content of their inputs changes, not their dates.
 ## Open items
 
 The top's checks that fail are listed in `signoff/pending`, each with its figure, and in
-runs/first_pass.rst with their causes. Beside them:
+runs/closure.rst with their causes. Beside them:
 
-- The top's clock tree in run-2 came from the tree builder's macro tree, which delayed the
-  top's registers to match it (821 ps of flat insertion, 206 ps of skew) and cost 7,284 hold
-  buffers. The plan's trunk is built since commit d8ebbd5 (`flow/thaw_lin/cts.mk`); its figures
-  are in runs/clock_trunk.rst, and no routed top with it is signed off yet.
-- The flow's own repair at the top's global route is skipped (`flow/thaw_lin/route.mk`); since
-  commit d8ebbd5 `flow/route/thaw_lin_repair.tcl` repairs once there instead.
-- The top's global route keeps more of M6 (10% in place of 25%) to end without overflow.
-- The top's detailed route stops after 34 iterations with one spacing marker left on M3.
-- The slice's utilisation is 57.4%, 5.4 points over the plan's 52%.
+- The flow repairs with one set of constraints that holds the hold checks of both modes
+  (`constraints/thaw_lin.flow.sdc`), not with each mode's own constraints in turn: the
+  installed OpenROAD stopped in its parasitics estimate with two modes defined. The ECO stage
+  checks each mode's own constraints after its repair.
+- The ECO stage's detailed route reroutes the whole top (about as long as the first detailed
+  route), however few nets changed.
+- The flow's own repair at the top's global route is skipped (`flow/thaw_lin/route.mk`);
+  `flow/route/thaw_lin_repair.tcl` repairs once there instead.
+- The top's global route keeps more of M6 (10% in place of 25%) to end without overflow, and
+  its detailed route stops after 34 iterations.
+- The slice's utilisation is 57.4%, 5.4 points over the plan's 52%, inside its outline.
 - Two slice mutants survive, gates stuck open on registers that are always reloaded before
   use, and three at the top that no port can observe (runs/trial_netlist.rst, and the bench's
   comments).
 - The top's feed points come from an assumed bump array of 40 um per rail, not from a chip
   bump map.
-- The top's grid is widened since commit 6b0c2fc for its IR drop (runs/top_power_grid.rst),
-  judged so far only by the IR check on run-2's regridded database.
+- Sign-off takes each SRAM at the 5.52 mW of its Liberty view, above the 3 mW per SRAM at which
+  the specification states the drop, so both grids are judged at the higher load.
+- No `make signoff` has yet run from an empty build folder: run-5 took over the slice's
+  stages from run-2, whose inputs are unchanged.
