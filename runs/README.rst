@@ -91,14 +91,14 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - clock_trunk.rst
    * - run-4
      - ``thaw_lin``
-     - GDS, flat timing
-     - -27.5 (flat)
-     - -81.5 (flat)
-     - -15.8 (flow)
+     - GDS, sign-off (FAIL), flat timing
+     - +2.3 (sign-off), -27.5 (flat)
+     - 0 (sign-off), -81.5 (flat)
+     - -26.9 (shift), -14.7 (func)
      - 0
-     - 0 (router)
+     - 0 (router), 0 in three draws of 194 windows (deck)
      - 3,664 own cells, 94,148 die
-     - clock_trunk.rst, top_power_grid.rst
+     - clock_trunk.rst, closure.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.
