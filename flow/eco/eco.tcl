@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set required {ECO_STEP ECO_ODB ECO_SDC ECO_REPORT}
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
-  lappend required ECO_OUT ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN
+  lappend required ECO_OUT ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 }
 foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -116,6 +116,7 @@ global_route -start_incremental
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_design_helper
 repair_timing_helper -setup
 set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
@@ -140,7 +141,7 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their wires and are routed again.
+# Nets whose pins were added, resized or moved lose their wires and get new guides.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -155,7 +156,7 @@ foreach inst [$block getInsts] {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $placed]}]
-puts $channel "repair: $added cells added, [dict size $touched] nets rerouted"
+puts $channel "repair: $added cells added, [dict size $touched] nets with changed pins"
 flush $channel
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -165,6 +166,18 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The router takes the guides of every net from the incremental global route, and routed
+# over the remaining wires of the nets that it had not touched: run-5's first ECO route had
+# 899,496 markers at 80% of its first pass, most of them between a net and its own old
+# wires. Every signal wire is therefore removed, and the top is routed again from its guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
