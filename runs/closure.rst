@@ -210,6 +210,13 @@ hold on scan hops. The ECO stage's repair step found them and repaired::
    repair_timing -hold: 38 endpoints, 31 hold buffers, WNS -13.9 to +10.2 ps
    repair: 51 cells added, 129 nets rerouted
 
-Note that the setup repair in the ECO has no margin, so the new wires can take back the last
-0.4 ps, and that the resizer times the new cells' nets with wire load models (EST-0027), the
-rest from the extracted wires.
+The resizer times the new cells' nets with wire load models (EST-0027), the rest from the
+extracted wires.
+
+That first ECO route kept the wires of the nets that the repair had not touched. The router
+took every net's guide from the incremental global route and laid new routes over the old
+wires: its first pass reached 899,496 markers at 80%, most of them between a net and its own
+old wires (``marker -- src: net7413``, on M3). We stopped it after 17 minutes. The ECO stage
+now removes every signal wire after the incremental global route and routes the top again
+from its guides, as the first detailed route does, and repairs setup to 10 ps as well as hold,
+since every net gets a new route (commit b4e36f3).
