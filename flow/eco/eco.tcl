@@ -19,9 +19,12 @@ if {$step ni {repair check}} {
 set report_file $::env(ECO_REPORT)
 
 # LOAD
+# The flow's stages each apply the dont-use list themselves. Without it, run-5's ECO took an
+# HB1xp67 delay cell as a slew buffer (210.9 ps on coef_wdata[15], -164.8 ps of setup).
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # The platform's extraction rules, as the final report uses them, read for each corner.
