@@ -194,9 +194,10 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets after the ECO route"
 }
 
+# The database is written before the last extraction, as the flow's final report does.
+puts $channel "router markers left: [drt::detailed_route_num_drvs]"
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
 eco_extract after
 set after [eco_figures]
 eco_write $channel "after" $after
-puts $channel "router markers left: [drt::detailed_route_num_drvs]"
 close $channel
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
