@@ -99,6 +99,16 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - 0 (router), 0 in three draws of 194 windows (deck)
      - 3,664 own cells, 94,148 die
      - clock_trunk.rst, closure.rst
+   * - run-5
+     - ``thaw_lin``
+     - GDS after the ECO stage, sign-off (FAIL), flat timing
+     - -164.8 (sign-off), -172.6 (flat)
+     - -819 (sign-off)
+     - +6.5 (sign-off, every mode)
+     - 0
+     - 0 (router), 30,953 routing rule markers and 24,247 in the deck after the ECO's extraction fault
+     - 3,899 own cells, 94,148 die
+     - closure.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.

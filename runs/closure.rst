@@ -14,22 +14,37 @@ Flat setup and the slice's view
 Sign-off on the slice's timing view read +2.3 ps of setup at SS, the flat run -27.5 ps on six
 endpoints. Five of them end in slices 6 and 7 and start in the west block's sequencer:
 
-=======================================  =============================  ==========  ===========
-Path (flat, func, SS)                     First cell inside the slice    Slew there  Slack (ps)
-=======================================  =============================  ==========  ===========
-``u_sequencer/ctl_window`` to             ``u_slice_7/hold4948/A``       476.6 ps    -27.5
-``u_slice_7/window_s4``
-``u_sequencer/active_config[7]`` to       ``u_slice_7/hold4344/A``       364.8 ps    -24.1
-``u_slice_7/mu_offset[1]``
-``u_sequencer/active_config[14]`` to      ``u_slice_7/hold4288/A``       348.2 ps    -14.3
-``u_slice_7/mu_slope[3]``
-``u_sequencer/active_config[12]`` to      ``u_slice_7/hold4359/A``       381.9 ps    -6.8
-``u_slice_7/mu_slope[1]``
-``u_sequencer/active_config[7]`` to       ``u_slice_6/hold4344/A``       335.8 ps    -6.7
-``u_slice_6/mu_offset[1]``
-``out_error[11]`` of slice 7 to           ``place5442/A`` (top)          186.4 ps    -2.0
-``g_column[7]...u_monitor/square[19]``
-=======================================  =============================  ==========  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Path (flat, func, SS)
+     - First cell across the boundary
+     - Slew there
+     - Slack (ps)
+   * - ``u_sequencer/ctl_window`` to ``u_slice_7/window_s4``
+     - ``u_slice_7/hold4948/A``
+     - 476.6 ps
+     - -27.5
+   * - ``u_sequencer/active_config[7]`` to ``u_slice_7/mu_offset[1]``
+     - ``u_slice_7/hold4344/A``
+     - 364.8 ps
+     - -24.1
+   * - ``u_sequencer/active_config[14]`` to ``u_slice_7/mu_slope[3]``
+     - ``u_slice_7/hold4288/A``
+     - 348.2 ps
+     - -14.3
+   * - ``u_sequencer/active_config[12]`` to ``u_slice_7/mu_slope[1]``
+     - ``u_slice_7/hold4359/A``
+     - 381.9 ps
+     - -6.8
+   * - ``u_sequencer/active_config[7]`` to ``u_slice_6/mu_offset[1]``
+     - ``u_slice_6/hold4344/A``
+     - 335.8 ps
+     - -6.7
+   * - ``out_error[11]`` of slice 7 to ``g_column[7].g_channel[0].u_monitor/square[19]``
+     - ``place5442/A`` (top)
+     - 186.4 ps
+     - -2.0
 
 The worst of them in the flat run (``build/flat/func_SS/paths.rpt``), cut to its last stages::
 
@@ -148,13 +163,13 @@ The deck on run-4
 ``signoff run signoff/thaw_lin.toml --only drc`` on run-4's GDS judged no marker in each of
 three draws of 194 of the die's 966 windows:
 
-===========  ===========  ==============  ======================
-Draw         Windows      Judged markers  Time (6 cores)
-===========  ===========  ==============  ======================
-default      194          0               21.5 min
-``--seed 1`` 194          0               23.4 min
-``--seed 2`` 194          0               27.8 min
-===========  ===========  ==============  ======================
+============  ===========  ==============  ======================
+Draw          Windows      Judged markers  Time (6 cores)
+============  ===========  ==============  ======================
+default       194          0               21.5 min
+``--seed 1``  194          0               23.4 min
+``--seed 2``  194          0               27.8 min
+============  ===========  ==============  ======================
 
 ``scripts/deck_windows.py`` places each window that a run leaves in its folder on the die's
 grid of 69 by 14 windows (9.87 um), by the extent of its cell layer. The three draws cover
@@ -220,3 +235,65 @@ old wires (``marker -- src: net7413``, on M3). We stopped it after 17 minutes. T
 now removes every signal wire after the incremental global route and routes the top again
 from its guides, as the first detailed route does, and repairs setup to 10 ps as well as hold,
 since every net gets a new route (commit b4e36f3).
+
+Run-5's ECO route (commit b4e36f3) ended with no router marker after 1 h 32 min, and the stage's
+own figures then showed what had gone wrong::
+
+   after
+     setup_slow -164.8
+     hold_slow 13.2
+     hold_fast 5.4
+     setup_endpoints 13
+     hold_endpoints 0
+     slew_pins 57
+     cap_pins 2
+
+Sign-off of run-5
+-----------------
+
+``signoff run signoff/thaw_lin.toml -j 12 --record`` on run-5 (commit b4e36f3) ended in
+``SIGNOFF FAIL``: 23 checks pass, routing, drc and lvs fail, slack and electrical stay open.
+
+=========================  ==============================  ==============================
+Check                      Run-4                           Run-5
+=========================  ==============================  ==============================
+Setup, SS                  +2.3 ps                         **-164.8 ps** (13 endpoints)
+Hold, every mode, corner   **-26.9 ps** (shift SS)         +6.5 ps
+Port skew, clk, SS         45.5 ps                         27.2 ps
+Clock slew, TT             43.6 ps                         38.5 ps
+Slew, capacitance, SS      **36 pins**, 0                  **57 pins**, **2 pins**
+IR drop, VDD and VSS       1.53%, 1.81% (78.0 mW slices)   1.06%, 1.40% (54.0 mW slices)
+Routing rules              pass                            **30,953 markers** in 12 rules
+LVS (traced)               pass                            **5 wires missing from GDS**
+DRC (deck)                 pass                            **24,247 markers** in 6 rules
+Power                      638.8 mW                        446.9 mW
+=========================  ==============================  ==============================
+
+The own checks on run-5: hold buffers 3.98% and SLVT 17.6% of the top's cells, scan shift on
+all five chains, the reset simulation and the slice's layout figures pass. The flat run
+(sign-off's netlists and parasitics of both levels) reads -172.6 ps of setup at SS (17
+endpoints) and 115.0 ps of clock skew at SS (top groups up to 86.7 ps from the slices' mean,
+against 55.4 ps in run-4), and meets hold in both modes (+8.3 ps at FF), insertion (535.9 ps)
+and the skew at FF (76.0 ps).
+
+Two faults of the ECO script caused the setup, design rule and layout misses:
+
+* It did not apply the flow's dont-use list, which each ORFS stage applies itself. Its design
+  rule repair took HB1xp67 delay cells as slew buffers (19 of them, ``load_slew11535`` on
+  ``coef_wdata[15]`` with 210.9 ps), which set the -164.8 ps path and the two capacitance
+  misses. Fixed in commit c2bb354.
+* It extracted the routed database and wrote it afterwards. OpenRCX rewrites the routed wires
+  as it extracts: on run-4's clean routed top, the router's checker found 16 markers in a
+  40 by 18 um window, and 44,325 in the same window once the database had been extracted and
+  written (``drt::check_drc``, separate sessions). That explains both ECO routes: the first
+  one's 899,496 markers on wires that the session had extracted before routing, and run-5's
+  routing, deck and GDS misses after an extraction that came before the database was
+  written. The database is now written before the last extraction (commit 716ec8b), and the
+  repair step's own extraction only touches wires that it removes and routes again.
+
+Not read yet: why the flat skew grew from 83.0 to 115.0 ps at SS between run-4 and run-5. Run-5's
+clock nets were routed a second time in its ECO stage, on top of the extraction fault above.
+
+Run-6 reruns the ECO stage on run-5's routed database with both fixes (commit 716ec8b).
+
+.. image:: images/thaw_lin_run5.png

@@ -21,7 +21,11 @@ and fails on hold (-14.7 ps at FF, -26.9 ps in shift) and slew (36 pins). The fl
 The causes and their fixes are in runs/closure.rst: the slice's view now bounds the input
 slew for which its checks stand, the flow's constraints carry the hold checks of both modes,
 design rules are repaired after the tree, and an ECO stage repairs the routed top with
-extracted wires. Run-5 rebuilds the top with them.
+extracted wires. Run-5 rebuilt the top with them and met hold in both modes at every corner
+(+6.5 ps), port skew (27.2 ps) and IR drop (1.40%), but its ECO stage had two faults, since
+fixed: it repaired slew with delay cells (setup -164.8 ps) and wrote its database after an
+extraction that altered the routed wires (routing, deck and LVS misses). Run-6 reruns that
+stage on run-5's route.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -41,8 +45,8 @@ needs a reason from a report, a review finding or a failing test.
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
 | Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
-| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4 | run-2, run-4, sign-off |
-| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4 | run-2, run-4, sign-off |
+| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4; **-164.8 ps** in run-5 | run-2, run-4, run-5, sign-off |
+| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4; +6.5 ps in both in run-5 | run-2, run-4, run-5, sign-off |
 | Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4 | run-2, run-4, `flat-timing` |
 | Flat setup at SS | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4 | run-2, run-4, `flat-timing` |
 | Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4 | run-2, run-4, sign-off |
