@@ -291,8 +291,12 @@ Two faults of the ECO script caused the setup, design rule and layout misses:
   written. The database is now written before the last extraction (commit 716ec8b), and the
   repair step's own extraction only touches wires that it removes and routes again.
 
-Not read yet: why the flat skew grew from 83.0 to 115.0 ps at SS between run-4 and run-5. Run-5's
-clock nets were routed a second time in its ECO stage, on top of the extraction fault above.
+The flat skew grew from 83.0 to 115.0 ps at SS between run-4 and run-5 through four
+synchroniser flops in the west block: the register port's request synchroniser at 420.8 ps
+and the core reset synchroniser at 436.1 ps, where the tree's balance had put the first two
+within 27 ps of the rest. Without them the spread is 77 ps (458.7 ps at the output registers
+to 535.9 ps in slice 2). Run-5's clock nets were routed a second time in its ECO stage, on top
+of the extraction fault above; why those leaves ended 35 ps early is not read yet.
 
 Run-6 reruns the ECO stage on run-5's routed database with both fixes (commit 716ec8b).
 
