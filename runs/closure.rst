@@ -298,6 +298,24 @@ within 27 ps of the rest. Without them the spread is 77 ps (458.7 ps at the outp
 to 535.9 ps in slice 2). Run-5's clock nets were routed a second time in its ECO stage, on top
 of the extraction fault above; why those leaves ended 35 ps early is not read yet.
 
-Run-6 reruns the ECO stage on run-5's routed database with both fixes (commit 716ec8b).
+Run-6 reran the ECO stage on run-5's routed database with both fixes (commit 716ec8b). Its
+repair step met setup by 12.1 ps and hold by 10.2 ps with the extracted wires (62 cells added,
+40 resized), and its route of every net ended with no marker after about 1 h 35 min. The
+stage's figures on the new route::
+
+   after
+     setup_slow -25.8
+     hold_slow 12.2
+     hold_fast 8.5
+     setup_endpoints 2
+     hold_endpoints 0
+     slew_pins 35
+     cap_pins 0
+
+Hold holds, but the new route of every net takes back what the repair gained on setup and
+slew: -25.8 ps and 35 pins, against -24.0 ps and 34 pins on the first route. An ECO that
+routes every net again cannot close the last misses. The next step is an ECO that keeps the
+wires of the nets it does not touch, with the extraction in a session of its own that writes
+only parasitics. Run-6's sign-off had not run at this landing.
 
 .. image:: images/thaw_lin_run5.png
