@@ -299,8 +299,8 @@ to 535.9 ps in slice 2). Run-5's clock nets were routed a second time in its ECO
 of the extraction fault above; why those leaves ended 35 ps early is not read yet.
 
 Run-6 reran the ECO stage on run-5's routed database with both fixes (commit 716ec8b). Its
-repair step met setup by 12.1 ps and hold by 10.2 ps with the extracted wires (62 cells added,
-40 resized), and its route of every net ended with no marker after about 1 h 35 min. The
+repair step met setup by 12.1 ps and hold by 10.3 ps with the extracted wires (62 cells added,
+37 resized), and its route of every net ended with no marker after 1 h 37 min. The
 stage's figures on the new route::
 
    after
