@@ -316,6 +316,13 @@ Hold holds, but the new route of every net takes back what the repair gained on 
 slew: -25.8 ps and 35 pins, against -24.0 ps and 34 pins on the first route. An ECO that
 routes every net again cannot close the last misses. The next step is an ECO that keeps the
 wires of the nets it does not touch, with the extraction in a session of its own that writes
-only parasitics. Run-6's sign-off had not run at this landing.
+only parasitics.
+
+``signoff run signoff/thaw_lin.toml --only routing,lvs,slack,electrical,clocks -j 12`` on
+run-6 confirms both fixes and the remaining misses: routing (6 of 6 items), LVS (7 of 7) and
+clocks (16 of 16) pass, hold is met in every mode and corner (+9.2 ps), setup misses by 25.8 ps
+on 2 endpoints (``u_window/win_hi[24]`` to ``u_slice_7/coef_wdata[56]``), and slew by 35 pins
+at SS only (worst ``place6265/A`` 528.9 ps). The full sign-off of run-6 had not ended at this
+landing.
 
 .. image:: images/thaw_lin_run5.png

@@ -25,8 +25,9 @@ extracted wires. Run-5 rebuilt the top with them and met hold in both modes at e
 (+6.5 ps), port skew (27.2 ps) and IR drop (1.40%), but its ECO stage had two faults, since
 fixed: it repaired slew with delay cells (setup -164.8 ps) and wrote its database after an
 extraction that altered the routed wires (routing, deck and LVS misses). Run-6 reran that
-stage with both fixes: hold still met, but its new route of every net brought setup back to
--25.8 ps and slew to 35 pins, so the ECO must keep the wires that it does not touch.
+stage with both fixes: routing, LVS, clocks and hold (+9.2 ps) pass, but its new route of
+every net brought setup back to -25.8 ps (2 endpoints) and slew to 35 pins, so the ECO must
+keep the wires that it does not touch.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
