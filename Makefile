@@ -113,20 +113,28 @@ $(eval $(call flow_stage,thaw_lin,grt,cts,flow/thaw_lin/route.mk flow/route/thaw
 include flow/thaw_lin/detail_route.mk
 $(eval $(call flow_stage,thaw_lin,route,grt,flow/thaw_lin/detail_route.mk,$(TOP)/5_route.odb,\
   $(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAILED_ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-# The ECO stage (flow/eco/eco.tcl) takes the routed, filled top, extracts it, and repairs
-# design rules, setup and hold with the flow's constraints, which carry the hold checks of
-# both modes. A clean database passes through unchanged. Each mode's own constraints are
-# then read in a session of their own, and their figures written to eco_func.rpt and
-# eco_shift.rpt.
+# The ECO stage (flow/eco/eco.tcl) takes the routed, filled top through two rounds. Each round
+# extracts the database in a session that writes only parasitics, then repairs design rules,
+# setup and hold on those parasitics with the flow's constraints, which carry the hold checks
+# of both modes, and routes again only the nets whose pins changed. A clean database passes a
+# round unchanged. Each mode's own constraints are then read in a session of their own, and
+# their figures written to eco_func.rpt and eco_shift.rpt.
 include flow/thaw_lin/eco.mk
 TOP_REPORTS = $(BUILD)/reports/asap7/thaw_lin/base
+TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl $(TOP_ECO_SETTINGS)
+# $(1) round, $(2) database in, $(3) database out
+top_eco_round = $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco$(1)_extract ECO_STEP=extract ECO_ODB=$(2) \
+    ECO_SPEF=eco$(1).spef ECO_REPORT=$(abspath $(TOP_REPORTS))/eco$(1)_extract.rpt && \
+  $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco$(1)_repair ECO_STEP=repair ECO_ODB=$(2) ECO_SPEF=eco$(1).spef \
+    ECO_SDC=$(abspath constraints/thaw_lin.flow.sdc) ECO_OUT=$(3) \
+    ECO_REPORT=$(abspath $(TOP_REPORTS))/eco$(1)_repair.rpt
+TOP_ECO_ROUNDS = $(call top_eco_round,1,5_3_fillcell.odb,5_4_eco1.odb) && \
+  $(call top_eco_round,2,5_4_eco1.odb,5_route.odb)
 $(eval $(call flow_stage,thaw_lin,eco,route,flow/eco/eco.tcl flow/thaw_lin/eco.mk \
   constraints/thaw_lin.shift.sdc,$(TOP)/5_route.odb,\
-  $(TOP_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS) \
-    ECO_STEP=repair ECO_ODB=5_3_fillcell.odb ECO_SDC=$(abspath constraints/thaw_lin.flow.sdc) \
-    ECO_OUT=5_route.odb ECO_REPORT=$(abspath $(TOP_REPORTS))/eco_repair.rpt && \
+  $(TOP_ECO_ROUNDS) && \
   for mode in func shift; do \
-    $(TOP_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$$$mode ECO_STEP=check \
+    $(TOP_ECO) RUN_LOG_NAME_STEM=5_5_eco_$$$$mode ECO_STEP=check \
       ECO_ODB=5_route.odb ECO_SDC=$(abspath constraints)/thaw_lin.$$$$mode.sdc \
       ECO_REPORT=$(abspath $(TOP_REPORTS))/eco_$$$$mode.rpt || exit 1; done))
 $(eval $(call flow_stage,thaw_lin,final,eco,$(STAMPS)/lin_slice.final.sha,$(TOP)/6_final.gds,\
@@ -190,15 +198,22 @@ check:
 	bash scripts/run_checks.sh
 
 # Both levels from a clean checkout to GDS, then sign-off on the slice and the top, each in
-# both modes and at both corners, and then the project's own checks. The top's feed points
-# are written again from its routed grid first. Every step runs, and
-# the target fails if any of them failed. The top's sign-off reads the slice's verdict from
-# build/signoff/lin_slice. The flat run then reads both levels' sign-off netlists and
-# extracted parasitics.
-.PHONY: signoff own-checks views
-signoff: thaw_lin-final
+# both modes and at both corners, and then the project's own checks. The slice's sign-off runs
+# beside the top's flow, once the slice is routed; the top's sign-off reads its verdict from
+# build/signoff/lin_slice. The top's feed points are written again from its routed grid first.
+# Every step runs, and the target fails if any of them failed. The flat run then reads both
+# levels' sign-off netlists and extracted parasitics.
+.PHONY: signoff signoff-slice own-checks views
+SLICE_SIGNOFF_STATUS = build/signoff/lin_slice.status
+signoff-slice: lin_slice-final
+	mkdir -p build/signoff
+	signoff run signoff/lin_slice.toml -j 6; echo $$? > $(SLICE_SIGNOFF_STATUS)
+
+signoff:
+	rm -f $(SLICE_SIGNOFF_STATUS)
 	status=0; \
-	signoff run signoff/lin_slice.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-slice thaw_lin-final || status=1; \
+	test "$$(cat $(SLICE_SIGNOFF_STATUS) 2>/dev/null)" = 0 || status=1; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	signoff run signoff/thaw_lin.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks FLAT_SLICE=build/signoff/lin_slice \

@@ -1,11 +1,29 @@
-# ECO_STEP repair reads the flow's constraints, which carry the hold checks of both modes, and
-# passes a clean database through unchanged. ECO_STEP check reads one mode's sign-off
-# constraints and only reports.
+# ECO ON THE ROUTED TOP, ONE STEP A SESSION
+# ECO_STEP extract  extracts ECO_ODB and writes only its parasitics (ECO_SPEF, a file in the
+#                   flow's objects folder). OpenRCX
+#                   rewrites the routed wires that it extracts, so no database is written in
+#                   a session that extracts: on run-4's clean top, writing after an extraction
+#                   took one 40 x 18 um window from 16 router markers to 44,325.
+# ECO_STEP repair   reads ECO_ODB with the parasitics of ECO_SPEF at every corner and the
+#                   flow's constraints, which carry the hold checks of both modes; repairs
+#                   design rules, setup and hold; legalises the new and resized cells with
+#                   every other cell locked; removes the wires of the nets whose pins changed
+#                   and routes those nets again, keeping every other wire; writes ECO_OUT.
+#                   A clean database is written through unchanged.
+# ECO_STEP check    extracts ECO_ODB in the session, reads one mode's sign-off constraints and
+#                   only reports.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set required {ECO_STEP ECO_ODB ECO_SDC ECO_REPORT}
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
-  lappend required ECO_OUT ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+set required {ECO_STEP ECO_ODB ECO_REPORT}
+if {[info exists ::env(ECO_STEP)]} {
+  switch -- $::env(ECO_STEP) {
+    extract {lappend required ECO_SPEF}
+    repair {
+      lappend required ECO_SPEF ECO_SDC ECO_OUT ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+        ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SIGNAL_RES ECO_SIGNAL_CAP ECO_CLOCK_EARLY
+    }
+    check {lappend required ECO_SDC}
+  }
 }
 foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -13,7 +31,7 @@ foreach name $required {
   }
 }
 set step $::env(ECO_STEP)
-if {$step ni {repair check}} {
+if {$step ni {extract repair check}} {
   error "ECO: unknown step $step"
 }
 set report_file $::env(ECO_REPORT)
@@ -25,18 +43,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-
-# PARASITICS
-# The platform's extraction rules, as the final report uses them, read for each corner.
-define_process_corner -ext_model_index 0 X
-proc eco_extract {tag} {
-  set spef $::env(OBJECTS_DIR)/eco_$tag.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+set block [ord::get_db_block]
 
 # FIGURES
 # Worst setup and hold slack at each corner, in ps, and the endpoints and pins that violate.
@@ -67,54 +74,183 @@ proc eco_clean {figures} {
 proc eco_write {channel title figures} {
   puts $channel $title
   dict for {name value} $figures {
-    if {[string match setup_* $name] || [string match hold_* $name]} {
-      if {![string match *_endpoints $name]} {
-        set value [format %.1f $value]
-      }
+    if {([string match setup_* $name] || [string match hold_* $name]) &&
+        ![string match *_endpoints $name]} {
+      set value [format %.1f $value]
     }
     puts $channel "  $name $value"
   }
   flush $channel
 }
 
-# The constraints are read once the wires are extracted: the port budgets count from the
+# The constraints are read once the parasitics are in: the port budgets count from the
 # register whose clock arrival lies nearest the mean, and that register is chosen from the
 # delays known when the constraints are read.
-set channel [open $report_file w]
-puts $channel "ECO $step on $::env(ECO_ODB) with $::env(ECO_SDC)"
-eco_extract before
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set before [eco_figures]
-eco_write $channel "before" $before
+proc eco_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
 
-if {$step eq "check"} {
-  report_checks -scenes [lindex $::env(CORNERS) 0] -path_delay max -group_path_count 5 \
-    -digits 1 >> $report_file
-  report_checks -scenes [lindex $::env(CORNERS) end] -path_delay min -group_path_count 5 \
-    -digits 1 >> $report_file
+# CLOCK TRIM
+# The tree's balance pads leaves on estimated wires. Pads are cell delay, which extraction
+# hardly moves, while the wire of the long branches grows, so a heavily padded leaf ends early
+# once routed: in run-6 the register port's request synchroniser (411.5 ps at SS) and the core
+# reset synchroniser (426.8 ps), each on a west-tap leaf behind seven pads, set the flat skew
+# at 124.2 ps against a top register mean near 485 ps. A register leaf whose extracted mean
+# arrival at the slow corner lies more than ECO_CLOCK_EARLY ps before the mean of all of the
+# top's registers gets pads ahead of its leaf buffer, to that mean.
+proc eco_arrival {pin} {
+  set slow [lindex $::env(CORNERS) 0]
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> corner] || $corner ne $slow} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "ECO: no clock arrives at [get_full_name $pin] at the $slow corner"
+  }
+  return $latest
+}
+
+# Flops of the clock that the tree's balance trims (clk); the slices' clock pins, clock gates
+# and latches are left out.
+proc eco_clock_leaves {} {
+  set leaves {}
+  foreach pin [get_pins -quiet [all_registers -edge_triggered -clock [get_clocks clk] -clock_pins]] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set source [get_cells -of_objects $driver]
+    if {![regexp {^BUF} [get_property $source ref_name]]} continue
+    dict lappend leaves [get_full_name $source] [eco_arrival $pin]
+  }
+  return $leaves
+}
+
+# Leaves to pad, each {leaf sinks mean early pads}, and the spread of the top's registers.
+proc eco_clock_plan {} {
+  set pad_delay 17.4 ;# the tree's balance measured 17.4 ps a pad at SS in run-5
+  sta::worst_slack_cmd max
+  set leaves [eco_clock_leaves]
+  set all {}
+  dict for {leaf times} $leaves {
+    lappend all {*}$times
+  }
+  if {![llength $all]} {
+    error "ECO: no register clock pin found at the top"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set plan {}
+  dict for {leaf times} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early [expr {$mean - $leaf_mean}]
+    if {$early <= $::env(ECO_CLOCK_EARLY)} continue
+    lappend plan [list $leaf [llength $times] $leaf_mean $early [expr {round($early / $pad_delay)}]]
+  }
+  return [list $plan [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all]]
+}
+
+proc eco_clock_trim {channel plan} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach entry $plan {
+    lassign $entry leaf sinks leaf_mean early count
+    set box [[sta::sta_to_db_inst [get_cells $leaf]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $leaf/A] \
+        -location $location -buffer_name eco_clkpad -net_name eco_clkpad_net
+    }
+    incr added $count
+    puts $channel [format "  clock leaf %s: %d sinks at %.1f ps, %.1f ps early, %d pads" \
+      $leaf $sinks $leaf_mean $early $count]
+  }
+  lassign [eco_clock_plan] left low mean high
+  puts $channel [format "clock trim: %d pads; top registers now %.1f to %.1f ps at SS (mean %.1f),\
+    %d leaves still early" $added $low $high $mean [llength $left]]
+  flush $channel
+}
+
+set channel [open $report_file w]
+puts $channel "ECO $step on $::env(ECO_ODB)"
+
+# EXTRACT
+# The platform's extraction rules, as the final report uses them; one set serves both corners.
+define_process_corner -ext_model_index 0 X
+if {$step eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
+  puts $channel "parasitics written to [file tail $::env(ECO_SPEF)]; no database is written"
   close $channel
   exit
 }
 
-if {[eco_clean $before]} {
+if {$step eq "check"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/eco_check.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  eco_constraints $::env(ECO_SDC)
+  puts $channel "constraints [file tail $::env(ECO_SDC)]"
+  eco_write $channel "figures" [eco_figures]
+  close $channel
+  report_checks -scenes [lindex $::env(CORNERS) 0] -path_delay max -group_path_count 5 \
+    -digits 1 >> $report_file
+  report_checks -scenes [lindex $::env(CORNERS) end] -path_delay min -group_path_count 5 \
+    -digits 1 >> $report_file
+  exit
+}
+
+# REPAIR
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
+}
+eco_constraints $::env(ECO_SDC)
+puts $channel "constraints [file tail $::env(ECO_SDC)], parasitics [file tail $::env(ECO_SPEF)]"
+set before [eco_figures]
+eco_write $channel "before" $before
+lassign [eco_clock_plan] clock_plan low mean high
+puts $channel [format "clock: top registers %.1f to %.1f ps at SS (mean %.1f), %d leaves early" \
+  $low $high $mean [llength $clock_plan]]
+
+if {[eco_clean $before] && ![llength $clock_plan]} {
   puts $channel "no violation: the routed database is written through unchanged"
   close $channel
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
 }
 
-# REPAIR
+# The repair plans its buffers with the resistance and capacitance per um that the extracted
+# long buses show, not with the platform's estimate (32 ohm and 0.17 fF per um). On run-6,
+# coef_wdata[33] ran 117 um from u_window to the slices in a bundle of its neighbours, at
+# 56 ohm and 0.37 fF per um (0.35 fF of it coupling), and reached 529 ps at SS behind an
+# INVx4; a repair that planned with the estimate left it one buffer short. Nets that meet
+# their limits are not repaired, so the setting moves only the buffers of the nets that fail.
+# Timing itself comes from the extracted parasitics; new nets have none until the next round.
+set_wire_rc -signal -resistance $::env(ECO_SIGNAL_RES) -capacitance $::env(ECO_SIGNAL_CAP)
+
 # Everything that stands is locked, so that only the cells that the repair adds or resizes
 # move in legalisation.
-set block [ord::get_db_block]
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+eco_clock_trim $channel $clock_plan
 
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
@@ -126,6 +262,7 @@ set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 5
 set_dont_use $delay_cells
+eco_write $channel "after the repair (new nets without parasitics)" [eco_figures]
 
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -144,14 +281,17 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their wires and get new guides.
+# Nets whose pins were added, resized or moved lose their wires and get new guides; every
+# other net keeps its wires.
 set touched {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] &&
       [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -159,7 +299,8 @@ foreach inst [$block getInsts] {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $placed]}]
-puts $channel "repair: $added cells added, [dict size $touched] nets with changed pins"
+puts $channel "repair: $added cells added; $moved cells new, resized or moved;\
+  [dict size $touched] nets routed again"
 flush $channel
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -170,19 +311,8 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router takes the guides of every net from the incremental global route, and routed
-# over the remaining wires of the nets that it had not touched: run-5's first ECO route had
-# 899,496 markers at 80% of its first pass, most of them between a net and its own old
-# wires. Every signal wire is therefore removed, and the top is routed again from its guides.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_drc.rpt \
+  -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
@@ -193,11 +323,6 @@ global_connect
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets after the ECO route"
 }
-
-# The database is written before the last extraction, as the flow's final report does.
 puts $channel "router markers left: [drt::detailed_route_num_drvs]"
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
-eco_extract after
-set after [eco_figures]
-eco_write $channel "after" $after
 close $channel
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
