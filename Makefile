@@ -198,11 +198,14 @@ check:
 	bash scripts/run_checks.sh
 
 # Both levels from a clean checkout to GDS, then sign-off on the slice and the top, each in
-# both modes and at both corners, and then the project's own checks. The slice's sign-off runs
-# beside the top's flow, once the slice is routed; the top's sign-off reads its verdict from
-# build/signoff/lin_slice. The top's feed points are written again from its routed grid first.
-# Every step runs, and the target fails if any of them failed. The flat run then reads both
-# levels' sign-off netlists and extracted parasitics.
+# both modes and at both corners, and then the project's own checks. Once the slice is built,
+# its sign-off runs in the background beside the top's flow; each make here runs its stages
+# one at a time, since a -j passed down would reach the flow's own make, which then runs a
+# stage's steps side by side (a first try stopped in the slice's I/O placement, ORD-0007).
+# The top's sign-off reads the slice's verdict from build/signoff/lin_slice. The top's feed
+# points are written again from its routed grid first. Every step runs, and the target fails
+# if any of them failed. The flat run then reads both levels' sign-off netlists and
+# extracted parasitics.
 .PHONY: signoff signoff-slice own-checks views
 SLICE_SIGNOFF_STATUS = build/signoff/lin_slice.status
 signoff-slice: lin_slice-final
@@ -212,7 +215,10 @@ signoff-slice: lin_slice-final
 signoff:
 	rm -f $(SLICE_SIGNOFF_STATUS)
 	status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-slice thaw_lin-final || status=1; \
+	$(MAKE) --no-print-directory lin_slice-final || status=1; \
+	$(MAKE) --no-print-directory signoff-slice > build/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory thaw_lin-final || status=1; \
+	wait $$slice; cat build/signoff_slice.log; \
 	test "$$(cat $(SLICE_SIGNOFF_STATUS) 2>/dev/null)" = 0 || status=1; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	signoff run signoff/thaw_lin.toml -j 8 || status=1; \
