@@ -20,7 +20,7 @@ if {[info exists ::env(ECO_STEP)]} {
     extract {lappend required ECO_SPEF}
     repair {
       lappend required ECO_SPEF ECO_SDC ECO_OUT ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-        ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SIGNAL_RES ECO_SIGNAL_CAP ECO_CLOCK_EARLY
+        ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SIGNAL_RES ECO_SIGNAL_CAP ECO_CLOCK_EARLY ECO_ROUTE_LAYERS_TCL
     }
     check {lappend required ECO_SDC}
   }
@@ -249,6 +249,9 @@ set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The top's global route settings (layer adjustments, and the channels between slices closed on
+# M3 and M5) hold for the nets that the ECO routes again.
+source $::env(ECO_ROUTE_LAYERS_TCL)
 global_route -start_incremental
 eco_clock_trim $channel $clock_plan
 

@@ -8,7 +8,9 @@
 # Liberty units of kohm and fF per um. A register leaf more than 40 ps before the mean of the
 # top's registers at SS is padded to that mean, which keeps the flat skew's spread of top
 # groups (about 50 ps in run-6 without its two padded west leaves) and slices (33 ps each)
-# inside 100 ps. Its detailed route stops where the top's own does.
+# inside 100 ps. Its incremental global route takes the top's layer settings, and its detailed
+# route stops where the top's own does.
 TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 \
   ECO_SIGNAL_RES=5.6E-02 ECO_SIGNAL_CAP=3.7E-01 ECO_CLOCK_EARLY=40 \
+  ECO_ROUTE_LAYERS_TCL=$(abspath $(TOP_PRE_GLOBAL_ROUTE_TCL)) \
   DETAILED_ROUTE_END_ITERATION=$(TOP_DETAILED_ROUTE_END_ITERATION)
