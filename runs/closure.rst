@@ -322,7 +322,138 @@ only parasitics.
 run-6 confirms both fixes and the remaining misses: routing (6 of 6 items), LVS (7 of 7) and
 clocks (16 of 16) pass, hold is met in every mode and corner (+9.2 ps), setup misses by 25.8 ps
 on 2 endpoints (``u_window/win_hi[24]`` to ``u_slice_7/coef_wdata[56]``), and slew by 35 pins
-at SS only (worst ``place6265/A`` 528.9 ps). The full sign-off of run-6 had not ended at this
-landing.
+at SS only (worst ``place6265/A`` 528.9 ps).
 
 .. image:: images/thaw_lin_run5.png
+
+Sign-off of run-6
+-----------------
+
+The full ``signoff run signoff/thaw_lin.toml -j 14`` on run-6 ended in ``SIGNOFF FAIL`` with 26
+checks passing; slack and electrical stay open, and record fails because run-6's figures are
+not the recorded ones (they are recorded only from a passing run).
+
+=========================  ==============================
+Check                      Run-6
+=========================  ==============================
+Setup, SS                  **-25.8 ps** (2 of 7,261 endpoints, -35.0 ps in all)
+Hold, every mode, corner   +9.2 ps
+Port skew, clk, SS         26.3 ps
+Clock slew, TT             38.3 ps
+Slew, capacitance, SS      **35 pins**, 0
+IR drop, VDD and VSS       1.06%, 1.38% (54.0 mW slices)
+Routing rules, LVS         pass, pass
+DRC (deck)                 pass, 194 of 966 windows, no judged marker
+Power                      446.9 mW
+Wire                       381,713 um, of it 356 um on M7
+=========================  ==============================
+
+The flat run on run-6 (``scripts/flat_timing.sh`` on sign-off's netlists and parasitics of both
+levels) reads -31.1 ps of setup at SS on 2 endpoints (``u_window/win_hi[24]`` to
+``u_slice_7/u_window/word[56]``, the path of sign-off's miss), hold met in both modes (+7.4 ps
+at FF), insertion 535.7 ps, and 124.2 ps of skew at SS (83.3 ps at FF) against 100 ps.
+
+The flat skew
+-------------
+
+The four earliest of the 22,213 clock sinks at SS are two synchronisers of the west block:
+the register port's request synchroniser (``u_csr_access/u_req_sync``, 411.5 and 414.4 ps) and
+the core reset synchroniser (``u_core_reset_sync``, 426.8 ps). The next earliest sink is at
+457.4 ps, and the latest at 535.7 ps in slice 2, so without those four the spread is 78.3 ps.
+Each of the two sits on its own leaf of the west tap, behind seven BUFx4f pads of the tree's
+balance (17.5 ps each at SS)::
+
+   clk  ->  clktrunk_regroot7844 .. clktap_west  224.8 ps
+        ->  clkbuf_0_clktap_west_net             253.1 ps
+        ->  clkbal_pad7913 .. clkbal_pad8379     381.2 ps (seven pads)
+        ->  clkbuf_1_1__f_clktap_west_net        409.3 ps
+        ->  u_csr_access/u_req_sync/stage_1      414.4 ps
+
+The balance set these leaves to its target on wires estimated from placement (run-5's tree:
+all sinks 450.5 to 477.7 ps at SS). A pad's delay is the cell's and moves little once the wires
+are extracted, while the long branches gain wire delay: the top's register groups ended near
+485 ps and the slices' flops at 488 to 536 ps. A leaf made of pads ended 60 to 75 ps early.
+
+The ECO stage now trims the tree on the extracted wires (commit ecb7c98): a register leaf of
+``clk`` whose mean arrival at SS lies more than 40 ps before the mean of the top's registers
+gets BUFx4f pads ahead of its leaf buffer, up to that mean. On run-5's route it padded exactly
+those two leaves, four pads each, and the top's registers then spanned 457.5 to 508.1 ps at SS
+(mean 486.5 ps).
+
+The slew misses: the crossings of the slice row
+-----------------------------------------------
+
+Run-6's 35 slew pins at SS are of two kinds. 21 are inputs of buffers in the south strip
+(worst ``place6265/A``, 528.9 ps against 320 ps), each on a net that spans more than 100 um
+north to south: it crosses the row of slices. 14 are the slices' own input pins, held to
+100 ps by the slice's view (worst ``u_slice_5/coef_wdata[44]``, 143.9 ps), on segments of the
+coefficient bus that run about 85 um along the south strip behind a BUFx2; there a buffer can
+stand, and the ECO's repair reaches them. The coefficient window ``u_window`` sits in the north
+strip, beside the 512 bits of ``slice_rdata`` that it reads from the slices' north edges, and
+drives the 64 bits of ``coef_wdata`` to their south edges; 173 nets in all span more than
+100 um north to south (run-7, first ECO round).
+
+The slices block M1 to M6, so over a slice only M7 runs north to south. With the platform's 25%
+reduction on M7 the global route left M7 almost unused (632 of 608,542 units on run-5's tree;
+356 um of run-6's 381,713 um of wire), and the crossings took the 6 um channels between slices
+on M3 and M5 instead: 15,746 um of their vertical guides on M3, 6,221 um on M5 and 357 um on M7.
+No cell can stand in a channel, and the bundle routes side by side. ``coef_wdata[33]``, 117 um
+from ``u_window/_1081_`` (INVx4) to its loads, carries 6,553 ohm and 43.8 fF in sign-off's
+parasitics, 35.2 fF of it coupling: 56 ohm and 0.37 fF per um, against the platform's estimate
+of 32 ohm and 0.17 fF, and against a median of 25 ohm and 0.20 fF per um over the 2,147 nets
+longer than 40 um. The net of ``place6133/A`` after the first ECO round runs 227 um of wire
+(147 um on M3, 72 um on M2) for 115.8 um of span.
+
+The ECO cannot mend that: a repeater has no row in the channel or over a slice. Its first
+round placed BUFx2 cells beside the drivers (``wire11572`` at 125.8 um, its driver at
+126.1 um), which kept the long segment and weakened its driver.
+
+The channels are now closed on M3 and M5 over the slices' height and M7 keeps 90% of its
+capacity (``flow/route/thaw_lin_layers.tcl``, commit cef6703), in the top's global route and in
+the ECO stage's. Judged at global route on run-5's tree, standalone (``global_route`` with the
+top's settings, 13 to 20 s each):
+
+==============================  ==========  ==========  ==========  ========
+Setting                         M3 (um)     M5 (um)     M7 (um)     Overflow
+==============================  ==========  ==========  ==========  ========
+Platform (25% on M2 to M7)      15,746      6,221       357         0
+M3, M5 at 95% in the channels   7,687       5,062       9,786       0
+  (5 um short of the ends)
+M3 closed in the channels       2,897       18,504      953         0
+M3, M5 closed in the channels   4,887       2,441       15,944      0
+==============================  ==========  ==========  ==========  ========
+
+The figures are the vertical guide lengths of the 173 crossing nets. The last row is the flow's
+setting; the release run's global route with it (commit cef6703) gave 15,882 um of the 180
+crossings' guides on M7 and no overflow.
+
+The ECO stage in rounds
+-----------------------
+
+The ECO stage now runs two rounds on the routed top (commit ecb7c98). Each round extracts the
+database in a session that writes only parasitics, then repairs in a session of its own on
+those parasitics: the clock trim, design rules, setup, then hold. Only the cells that the
+repair adds or resizes move in legalisation, only the nets whose pins changed lose their wires,
+and the router keeps every other wire. A round with nothing to repair writes the database
+through. The new nets have no parasitics in the repair session (EST-0027), which the margins
+(10% on slew and capacitance, 10 ps on setup and hold) and the second round's extraction cover.
+An estimate of the changed nets from placement, with the extracted parasitics on the rest, was
+tried: the resizer stopped with EST-0104 unless the estimate followed the removal of the
+fillers, and then its setup repair ran to -249.9 ps on the estimated nets and its incremental
+global route stopped with GRT-0703. It is not in the flow.
+
+Run-7 is that stage (commit ecb7c98) on run-5's routed top, as run-6 was. Its first round::
+
+   before (extracted)            setup_slow -24.0, hold_fast -13.9, 10 and 11 endpoints, 34 slew pins
+   clock trim                    8 pads on two leaves; top registers 457.5 to 508.1 ps at SS
+   after the repair              setup_slow +12.8, hold_fast +10.4, no slew pin (new nets unextracted)
+   repair                        102 cells added; 132 new, resized or moved; 248 nets routed again
+   detailed route                0 markers after 6 iterations, 1 h 18 min on 7 threads
+   second round, extracted       setup_slow -35.1 (6 endpoints), hold_fast +9.7, 18 slew pins
+
+The router keeps the untouched wires, but it still passes over the whole die in each iteration:
+its first pass found 4,677 markers, 859 of them M1 spacing and 1,202 M2 spacing, where the
+route of every net in run-6 found 13,421. The round's route takes as long as run-6's route of
+every net.
+
+The crossings stayed on run-5's route, so the second round met the same nets again.
