@@ -118,8 +118,13 @@ runs/closure.rst with their causes. Beside them:
   (`constraints/thaw_lin.flow.sdc`), not with each mode's own constraints in turn: the
   installed OpenROAD stopped in its parasitics estimate with two modes defined. The ECO stage
   checks each mode's own constraints after its repair.
-- The ECO stage's detailed route reroutes the whole top (about as long as the first detailed
-  route), however few nets changed.
+- The ECO stage keeps the wires of the nets that it does not change, but the router still
+  passes over the whole top in each iteration: a round takes about as long as a route of every
+  net (1 h 18 min on 7 threads in run-7's first round).
+- The ECO's repair times the nets that it adds without parasitics (EST-0027) until the next
+  round extracts them. Estimating those nets from placement beside the extracted ones was
+  tried and stopped in the installed OpenROAD (EST-0104, then GRT-0703 in its incremental
+  global route).
 - The flow's own repair at the top's global route is skipped (`flow/thaw_lin/route.mk`);
   `flow/route/thaw_lin_repair.tcl` repairs once there instead.
 - The top's global route keeps more of M6 (10% in place of 25%) to end without overflow, and
