@@ -109,6 +109,26 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - 0 (router), 30,953 routing rule markers and 24,247 in the deck after the ECO's extraction fault
      - 3,899 own cells, 94,148 die
      - closure.rst
+   * - run-6
+     - ``thaw_lin``
+     - run-5's route through the fixed ECO stage (route of every net), sign-off (FAIL), flat timing
+     - -25.8 (sign-off), -31.1 (flat)
+     - -35.0 (sign-off)
+     - +9.2 (sign-off, every mode)
+     - 0
+     - 0 (router), 0 judged in 194 windows (deck)
+     - 94,148 die
+     - closure.rst
+   * - run-7
+     - ``thaw_lin``
+     - run-5's route through the ECO stage in two rounds that keep untouched wires, partial sign-off, flat timing
+     - -103.7 (sign-off), -107.0 (flat)
+     - -748.1 (sign-off)
+     - +6.5 (flat, both modes); met in sign-off
+     - 0
+     - 0 (router); deck not run
+     - 94,148 die
+     - closure.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.

@@ -457,3 +457,29 @@ route of every net in run-6 found 13,421. The round's route takes as long as run
 every net.
 
 The crossings stayed on run-5's route, so the second round met the same nets again.
+Its second round repaired on the extracted first round (47 cells added, 49 new, resized or
+moved, 75 nets routed again) and routed with no marker after 7 iterations (1 h 16 min). The
+crossings got worse: where a crossing still missed its slew limit, the design rule repair
+put BUFx2 cells beside the driver in the north strip, since nothing can stand further along,
+and each weakened the drive into the 115 um segment. The stage's check then read, with the
+functional constraints::
+
+   setup_slow -103.7 (14 endpoints), hold_slow +14.3, hold_fast +11.2, 16 slew pins
+
+``u_window/win_hi[21]`` to ``u_slice_7/coef_wdata[53]`` shows the chain: ``_1101_`` (INVx4),
+``wire11566`` and ``wire11641`` (BUFx2 beside it), then ``wire11640`` (BUFx2) into the crossing,
+282.1 ps.
+
+``signoff run signoff/thaw_lin.toml --only routing,lvs,slack,electrical,clocks -j 7`` on run-7:
+routing (6 of 6 items), LVS (7 of 7) and clocks (16 of 16) pass, hold is met in every mode and
+corner, setup misses by 103.7 ps at SS on 14 endpoints (-748.1 ps in all, worst
+``u_window/win_lo[22]`` to ``u_slice_7/coef_wdata[22]``), and slew by 16 pins at SS (worst
+``wire11640/A``, 615.2 ps). The flat run on those files: skew 77.8 ps at SS and 58.7 ps at FF
+(124.2 and 83.3 ps in run-6; top groups up to 50.2 ps from the slices' mean, against 95.9 ps),
+insertion 535.8 ps, hold +6.5 ps in both modes, setup -107.0 ps on 15 endpoints.
+
+Run-7 shows that the ECO in rounds keeps the layout clean and holds hold and the clock, and that
+the clock trim brings the flat skew inside its limit; the crossings need the route, not the
+ECO. The full sign-off of run-7 was not run.
+
+.. image:: images/thaw_lin_run7.png

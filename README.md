@@ -13,21 +13,19 @@ monitors and an asynchronous register port.
 The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` on run-2's
 layout, run again at the limits fixed at RTL freeze (commit 5526055), which add the outline and
 take each SRAM at its Liberty figure.
-The top is **not signed off**. Its best judged layout is run-4 (runs/clock_trunk.rst), routed
-with the plan's clock trunk and a wider power grid and no router marker. Its sign-off passes
-setup (+2.3 ps at SS), clocks, routing, IR drop and the deck (three draws, 321 of 966 windows),
-and fails on hold (-14.7 ps at FF, -26.9 ps in shift) and slew (36 pins). The flat run reads
-516.9 ps of insertion and 83.0 ps of skew (limits 600 and 100) and -27.5 ps of setup at SS.
-The causes and their fixes are in runs/closure.rst: the slice's view now bounds the input
-slew for which its checks stand, the flow's constraints carry the hold checks of both modes,
-design rules are repaired after the tree, and an ECO stage repairs the routed top with
-extracted wires. Run-5 rebuilt the top with them and met hold in both modes at every corner
-(+6.5 ps), port skew (27.2 ps) and IR drop (1.40%), but its ECO stage had two faults, since
-fixed: it repaired slew with delay cells (setup -164.8 ps) and wrote its database after an
-extraction that altered the routed wires (routing, deck and LVS misses). Run-6 reran that
-stage with both fixes: routing, LVS, clocks and hold (+9.2 ps) pass, but its new route of
-every net brought setup back to -25.8 ps (2 endpoints) and slew to 35 pins, so the ECO must
-keep the wires that it does not touch.
+The top is **not signed off**. Run-6 (runs/closure.rst), run-5's route through the ECO stage,
+passes 26 sign-off checks, among them hold in both modes (+9.2 ps), clocks, routing, LVS, IR
+drop and the deck, and misses setup (-25.8 ps at SS, 2 endpoints) and slew (35 pins). 21 of
+those slew pins and the setup paths lie on the 173 nets that cross the row of slices, mostly the
+coefficient bus from `u_window` in the north strip to the slices' south-edge pins: with M7 left
+almost unused by the global route, they ran through the 6 um channels between slices on M3 and
+M5, where no repeater can stand. The top's global route now closes those channels on M3 and M5
+and keeps 90% of M7 (commit cef6703), which moves the crossings onto M7 with no overflow; no
+layout routed that way has been signed off yet. The ECO stage now works in two rounds that
+each extract in a session of their own and keep every wire they do not change, and pads clock
+leaves that routing left early: on run-5's route (run-7) its layout stays clean and holds
+hold, and the flat skew falls from 124.2 to 77.8 ps at SS, but on the old crossings its repair
+made setup worse (-103.7 ps).
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -47,15 +45,15 @@ needs a reason from a report, a review finding or a failing test.
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
 | Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
-| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4; **-164.8 ps** in run-5 | run-2, run-4, run-5, sign-off |
-| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4; +6.5 ps in both in run-5 | run-2, run-4, run-5, sign-off |
-| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4 | run-2, run-4, `flat-timing` |
-| Flat setup at SS | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4 | run-2, run-4, `flat-timing` |
-| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4 | run-2, run-4, sign-off |
-| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4 | run-2, run-4, sign-off |
+| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4; **-164.8 ps** in run-5; **-25.8 ps** in run-6; **-103.7 ps** in run-7 | run-2, run-4 to run-7, sign-off |
+| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4; +6.5 ps in both in run-5; +9.2 ps in both in run-6 | run-2, run-4 to run-6, sign-off |
+| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4; 535.7 ps, **124.2 ps** in run-6; 535.8 ps, 77.8 ps in run-7 | run-2, run-4, run-6, run-7, `flat-timing` |
+| Flat setup at SS | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4; **-31.1 ps** in run-6; **-107.0 ps** in run-7 | run-2, run-4, run-6, run-7, `flat-timing` |
+| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4; 26.3 ps, 38.3 ps in run-6 | run-2, run-4, run-6, sign-off |
+| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4; **35 pins**, 0 in run-6; **16 pins**, 0 in run-7 | run-2, run-4, run-6, run-7, sign-off |
 | Top outline | at most 100,000 um2 | 94,148 um2 | run-4, sign-off |
-| Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4 | run-2, run-4, sign-off |
-| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4; LVS clean | run-2, run-4, sign-off |
+| Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4; 1.38% (VSS), 1.06% (VDD) in run-6 | run-2, run-4, run-6, sign-off |
+| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4 and run-6; LVS clean in run-4, run-6, run-7 | run-2, run-4, run-6, run-7, sign-off |
 | Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4 | run-2, run-4, `check-layout-top` |
 | Scan shift, slice and top | every chain | PASS (4 x 598; 4 x 5,521 and 87) | run-2, run-4 (top), `scan-shift-*` |
 | Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
@@ -137,5 +135,12 @@ runs/closure.rst with their causes. Beside them:
   bump map.
 - Sign-off takes each SRAM at the 5.52 mW of its Liberty view, above the 3 mW per SRAM at which
   the specification states the drop, so both grids are judged at the higher load.
-- No `make signoff` has yet run from an empty build folder: run-5 took over the slice's
-  stages from run-2, whose inputs are unchanged.
+- No `make signoff` from an empty build folder has ended yet. One started at commit 1e8c2b3
+  rebuilt the slice and signed it off again (`SIGNOFF PASS`, 28 checks, figures within 2% of
+  run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW); its top was stopped in detailed routing for
+  the channel setting, and the same build folder went on at commit cef6703 from the top's
+  global route, which that commit changes. Run `make signoff` without `-j`: a `-j` handed down
+  would reach the flow's own make (a first try stopped in the slice's I/O placement).
+- Sign-off's `record` compares a run's figures with runs/signoff.csv, which holds run-2's top;
+  any new top layout fails it until its figures are recorded (`--record`) from a run that
+  passes every other check.
