@@ -394,8 +394,8 @@ drives the 64 bits of ``coef_wdata`` to their south edges; 173 nets in all span 
 100 um north to south (run-7, first ECO round).
 
 The slices block M1 to M6, so over a slice only M7 runs north to south. With the platform's 25%
-reduction on M7 the global route left M7 almost unused (632 of 608,542 units on run-5's tree;
-356 um of run-6's 381,713 um of wire), and the crossings took the 6 um channels between slices
+reduction on M7 the global route left M7 almost unused (831 of 608,542 units in run-5's
+global route; 356 um of run-6's 381,713 um of wire), and the crossings took the 6 um channels between slices
 on M3 and M5 instead: 15,746 um of their vertical guides on M3, 6,221 um on M5 and 357 um on M7.
 No cell can stand in a channel, and the bundle routes side by side. ``coef_wdata[33]``, 117 um
 from ``u_window/_1081_`` (INVx4) to its loads, carries 6,553 ohm and 43.8 fF in sign-off's

@@ -9,9 +9,9 @@ set_global_routing_layer_adjustment M6 0.10
 # coefficient bus from u_window in the north strip, which sits there beside the 512 bits of
 # slice_rdata, to the slices' input pins on their south edges. The slices block M1 to M6, so
 # over a slice only M7 runs north to south, and the platform's 25% reduction left it almost
-# unused (632 of 608,542 at run-5's global route). The crossings took the 6 um channels
-# between slices on M3 and M5 instead: 15,746 um of their vertical guides on M3, 6,221 on M5
-# and 357 on M7. There no cell can stand to repeat them, and routed side by side they reached
+# unused (831 of 608,542 units in run-5's global route). The crossings took the 6 um channels
+# between slices on M3 and M5 instead (a global route of run-5's tree with the platform's
+# setting: 15,746 um of their vertical guides on M3, 6,221 on M5 and 357 on M7). There no cell can stand to repeat them, and routed side by side they reached
 # 56 ohm and 0.37 fF per um (coef_wdata[33] in run-6, 0.35 fF of it coupling) and 529 ps of
 # slew at SS. M3 and M5 are closed in the channels over the slices' height, and M7 keeps 90%
 # of its capacity: on run-5's tree the crossings then took 15,944 um on M7, 4,887 on M3 and
