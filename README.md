@@ -119,6 +119,10 @@ runs/closure.rst with their causes. Beside them:
 - The ECO stage keeps the wires of the nets that it does not change, but the router still
   passes over the whole top in each iteration: a round takes about as long as a route of every
   net (1 h 18 min on 7 threads in run-7's first round).
+- Where a net's long segment runs where no cell can stand (over a slice, or in a channel),
+  the ECO's design rule repair puts BUFx2 cells beside the driver and weakens the drive into
+  that segment: run-7's second round took setup from -35.1 to -103.7 ps that way. The route
+  must keep such nets short enough; the ECO does not guard against it.
 - The ECO's repair times the nets that it adds without parasitics (EST-0027) until the next
   round extracts them. Estimating those nets from placement beside the extracted ones was
   tried and stopped in the installed OpenROAD (EST-0104, then GRT-0703 in its incremental
