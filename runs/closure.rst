@@ -483,3 +483,33 @@ the clock trim brings the flat skew inside its limit; the crossings need the rou
 ECO. The full sign-off of run-7 was not run.
 
 .. image:: images/thaw_lin_run7.png
+
+The build from an empty folder, with the channels closed
+---------------------------------------------------------
+
+``make signoff`` started in an empty build folder at commit 1e8c2b3 rebuilt the slice and
+signed it off again: ``SIGNOFF PASS``, 28 checks, record within 2% of run-2's figures (setup
++22.4 ps, hold +8.1 ps, 54.011 mW, 8,761.5 um2). Its top was stopped in detailed routing when
+the crossings were read, and the same folder went on at commit cef6703, which changes only the
+top's global route and the ECO stage, from the top's global route (run-8):
+
+* Global route: no overflow; the 180 crossings' vertical guides 15,882 um on M7, 4,707 um on
+  M3 and 2,352 um on M5. Repair at global route: setup -0.6 ps, hold +12.8 ps (estimated).
+* Detailed route: 2 h 2 min on 8 threads, 29 iterations, 1 marker left.
+* Routed crossings: 15,426 um of M7, but 5,309 um of M6 in jogs to reach free M7 tracks between
+  the slice's M7 straps; the longest run about 240 um of wire for 117 um of span
+  (``coef_write``: 120 um on M7, 95 um on M6).
+* Extracted (the ECO stage's first extraction): setup -79.9 ps at SS (30 endpoints), hold
+  -5.3 ps at FF (6 endpoints), 32 slew pins (worst ``place6129/A``, 447.9 ps).
+
+The worst paths go from the north strip to slice 7, through a crossing and ten buffers along
+the south strip: ``u_window/win_lo[27]`` to ``u_slice_7/coef_wdata[27]`` -79.9 ps (the crossing
+into ``place5728`` 206.9 ps), ``u_sequencer/active_config[6]`` to ``u_slice_7/ctl_mu_offset[0]``
+-48.6 ps (into ``place6387`` 231.3 ps). Inside the north strip, ``u_window/win_cmd[8]`` to
+``win_hi[16]`` misses by 47.7 ps against a capture clock at 435.2 ps, on a leaf that the ECO's
+clock trim would pad. On M7 the crossings are no faster than in the channels: the jogs double
+their wire, and they still cannot take a repeater. The run was stopped at its ECO stage, whose
+repair would have put buffers beside the drivers again.
+
+A repeater in the middle needs a row there. The floorplan keeps the 6 um channels free of rows
+(``MACRO_ROWS_HALO_X = 3.0``); with 1 um, about 4 um of rows would stand in each channel.
