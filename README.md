@@ -20,8 +20,10 @@ those slew pins and the setup paths lie on the 173 nets that cross the row of sl
 coefficient bus from `u_window` in the north strip to the slices' south-edge pins: with M7 left
 almost unused by the global route, they ran through the 6 um channels between slices on M3 and
 M5, where no repeater can stand. The top's global route now closes those channels on M3 and M5
-and keeps 90% of M7 (commit cef6703), which moves the crossings onto M7 with no overflow; no
-layout routed that way has been signed off yet. The ECO stage now works in two rounds that
+and keeps 90% of M7 (commit cef6703), which moves the crossings onto M7 with no overflow, but
+run-8, routed that way, read -79.9 ps of setup and 32 slew pins once extracted: the crossings
+jog on M6 to free M7 tracks and still cannot take a repeater, since the floorplan keeps the
+channels free of rows. The ECO stage now works in two rounds that
 each extract in a session of their own and keep every wire they do not change, and pads clock
 leaves that routing left early: on run-5's route (run-7) its layout stays clean and holds
 hold, and the flat skew falls from 124.2 to 77.8 ps at SS, but on the old crossings its repair
@@ -143,7 +145,8 @@ runs/closure.rst with their causes. Beside them:
   rebuilt the slice and signed it off again (`SIGNOFF PASS`, 28 checks, figures within 2% of
   run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW); its top was stopped in detailed routing for
   the channel setting, and the same build folder went on at commit cef6703 from the top's
-  global route, which that commit changes. Run `make signoff` without `-j`: a `-j` handed down
+  global route, which that commit changes (run-8). Run-8 was stopped at its ECO stage, with
+  setup and slew missed on the crossings, so the top's sign-off did not run in it. Run `make signoff` without `-j`: a `-j` handed down
   would reach the flow's own make (a first try stopped in the slice's I/O placement).
 - Sign-off's `record` compares a run's figures with runs/signoff.csv, which holds run-2's top;
   any new top layout fails it until its figures are recorded (`--record`) from a run that
