@@ -513,3 +513,25 @@ repair would have put buffers beside the drivers again.
 
 A repeater in the middle needs a row there. The floorplan keeps the 6 um channels free of rows
 (``MACRO_ROWS_HALO_X = 3.0``); with 1 um, about 4 um of rows would stand in each channel.
+
+Rows in the channels, judged at placement
+-----------------------------------------
+
+Placements of the top were made from run-8's synthesis with ``MACRO_ROWS_HALO_X = 1.0``, in a
+scratch worktree, and judged after detailed placement (``3_timing.log``):
+
+==============================================  ==============  ==========================
+Placement                                       Setup WNS, SS   Cells in the channels
+==============================================  ==============  ==========================
+Run-8 (halo 3 um, no rows in the channels)      +39.5 ps        0
+Halo 1 um                                       -138.0 ps       8,025
+Halo 1 um, soft placement blockages over the    +78.5 ps        5,854 after global
+  channels from macro placement to the end of                   placement, 5,941 after
+  global placement                                              detailed placement
+==============================================  ==============  ==========================
+
+With rows there, the global placer fills the channels with the monitors' logic, and soft
+placement blockages (``odb::dbBlockage_create``, ``setSoft``) did not keep it out. A try with
+the blockages made in the floorplan hook is left out: that hook runs before the macro
+placement, so they did not stand over the channels. Hard blockages, or a fence that only the
+repairs' buffers may enter, are the next tries; nothing of this is committed.
