@@ -525,13 +525,15 @@ Placement                                       Setup WNS, SS   Cells in the cha
 ==============================================  ==============  ==========================
 Run-8 (halo 3 um, no rows in the channels)      +39.5 ps        0
 Halo 1 um                                       -138.0 ps       8,025
-Halo 1 um, soft placement blockages over the    +78.5 ps        5,854 after global
+Halo 1 um, placement blockages over the         +78.5 ps        5,854 after global
   channels from macro placement to the end of                   placement, 5,941 after
-  global placement                                              detailed placement
+  global placement, soft or hard (same result)                  detailed placement
 ==============================================  ==============  ==========================
 
-With rows there, the global placer fills the channels with the monitors' logic, and soft
-placement blockages (``odb::dbBlockage_create``, ``setSoft``) did not keep it out. A try with
+With rows there, the global placer fills the channels with the monitors' logic, and placement
+blockages (``odb::dbBlockage_create``, soft or hard, both read back from the floorplan's
+database over the channels) did not keep it out: both gave the same placement. A try with
 the blockages made in the floorplan hook is left out: that hook runs before the macro
-placement, so they did not stand over the channels. Hard blockages, or a fence that only the
-repairs' buffers may enter, are the next tries; nothing of this is committed.
+placement, so they did not stand over the channels. A fence that only the repairs' buffers may
+enter, or rows made only after global placement, are the next tries; nothing of this is
+committed.
