@@ -17,3 +17,7 @@ foreach inst [$block getInsts] {
 if {$placed != 8} {
   error "expected 8 slices, found $placed"
 }
+
+# The west block's registers stay in the west block through global placement.
+source $::env(FLOW_DIR)/thaw_lin/west_block.tcl
+thaw_lin_west_block_create
