@@ -291,8 +291,25 @@ flat-timing: lin_slice-final thaw_lin-final
 flat-selftest: lin_slice-final thaw_lin-final
 	FLAT_NEGATIVE_WORK=build/flat/negative bash tests/checks/flat_negative.sh
 
+# COEFFICIENT WINDOW
+# The proofs behind the window's two-cycle paths in the SDC. The negative runs prove the same
+# properties with one interlock removed from the RTL, and must fail.
+.PHONY: window-proof window-proof-negative
+window-proof:
+	bash scripts/window_proof.sh
+
+window-proof-negative:
+	mkdir -p build/checks
+	for mutant in busy staging; do \
+	  bash scripts/window_proof.sh --mutant $$mutant --out build/checks/window_$$mutant \
+	    > build/checks/window_$$mutant.log 2>&1; \
+	  test $$? -eq 1 && grep -q "task prove ended FAIL" build/checks/window_$$mutant.log \
+	    || { echo "FAIL window-proof-negative: mutant $$mutant was not refuted"; exit 1; }; \
+	  echo "PASS window-proof-negative: mutant $$mutant refuted"; done
+
 # Every own check of the routed levels. Each runs, and the target fails if any failed.
-OWN_CHECKS = check-layout-slice check-layout-top reset-xcheck scan-shift-slice scan-shift-top flat-timing
+OWN_CHECKS = check-layout-slice check-layout-top reset-xcheck window-proof scan-shift-slice scan-shift-top \
+  flat-timing
 own-checks: thaw_lin-final lin_slice-abstract
 	status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check $$check"; status=1; }; done; \

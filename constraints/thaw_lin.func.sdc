@@ -78,3 +78,34 @@ set_max_delay 2000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# COEFFICIENT WINDOW
+# OpenROAD and OpenSTA read escaped brackets in a pattern differently, so the select bits are
+# picked from the names.
+set window_select {}
+foreach cell [get_cells u_window/win_cmd*] {
+  if {[regexp {win_cmd\\?\[(8|9|10)\\?\]} [get_full_name $cell]]} {
+    lappend window_select $cell
+  }
+}
+set window_staging [get_cells {u_window/win_lo* u_window/win_hi*}]
+if {[llength $window_select] != 3 || [llength $window_staging] != 64} {
+  error "window: [llength $window_select] select and [llength $window_staging] staging registers"
+}
+# A read command loads win_cmd on its start edge, and the staging registers take the selected
+# slice's word five edges later. win_cmd cannot load again while the command is busy, so the
+# select (win_cmd[10:8]) has two cycles to reach the staging registers.
+set_multicycle_path 2 -setup -from $window_select -to $window_staging
+set_multicycle_path 1 -hold -from $window_select -to $window_staging
+
+# A slice takes coef_wdata on the edge after its coef_valid bit rises. The staging registers
+# load only on register writes to their own addresses and at the end of a read command, never
+# on a start edge, so the staged word reaches the slices in two cycles.
+set slice_word [get_pins u_slice_*/coef_wdata*]
+if {[llength $slice_word] != 512} {
+  error "window: [llength $slice_word] slice word pins"
+}
+set_multicycle_path 2 -setup -from $window_staging -through $slice_word
+set_multicycle_path 1 -hold -from $window_staging -through $slice_word
+
+# Both are proved in tests/formal/window_paths.sby (make window-proof).

@@ -37,6 +37,10 @@ step vectors bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat 
 # FOUR-STATE RESET SIMULATION
 step reset_xcheck make reset-xcheck
 
+# WINDOW PROOFS, AND THEIR NEGATIVES
+step window_proof make window-proof
+step window_proof_negative make window-proof-negative
+
 # SLICE THROUGH PLACEMENT
 step slice_place make ci-place
 step slice_config signoff run signoff/lin_slice.toml --only lock,design --out build/signoff/ci_slice
