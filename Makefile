@@ -9,8 +9,11 @@ include flow/cells.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(BUILD) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# Thread counts are fixed, since the router repeats a result only at the same count. The top
+# takes 14 of the 15 cores, with the slice's sign-off beside it only while the top is synthesised
+# and placed.
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lin_slice/config.mk NUM_CORES=8
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/thaw_lin/config.mk NUM_CORES=8
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/thaw_lin/config.mk NUM_CORES=14
 STAMP = $(PYTHON) flow/stamp.py
 
 RTL = $(sort $(wildcard rtl/*.sv))
