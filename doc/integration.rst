@@ -1,0 +1,264 @@
+Thaw-LIN integration notes
+==========================
+
+The chip takes Thaw-LIN as one hardened block, ``thaw_lin``, placed between the two
+half-converters on its south edge and the downconverter on its north edge. Inside it, eight
+copies of the hardened slice ``lin_slice`` stand in one row under the top's shared logic. The
+block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register port runs on
+``reg_clk`` at 100 MHz, asynchronous to ``clk``.
+
+The slice is signed off. ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
+limits fixed at RTL freeze, and a rebuild from an empty build folder, from which run-8 went
+on, signed it off again with figures within 2% of run-2's. The top is **not signed off**. Its
+last full sign-off, on run-6, misses setup and slew, and the flat timing of both levels
+misses setup and clock skew (see `Open items`_). Every figure below names the run that made
+it, and figures that rest on the SRAM's typical-only view are estimates (see `SRAM view`_).
+Nothing was run for these notes.
+
+Outline
+-------
+
+The die is 681.0 x 138.2 um (trial-1), 94,148 um2 from run-2 to run-7, against the
+specification's 100,000 um2. The slices stand at R0, west to east, with 6 um channels between
+them. A south strip of 10 um holds the input registers and the clock trunk, a north strip of
+12 um the output registers and the monitors, and a west block of 20 um the register port,
+synchronisers, sequencer and coefficient window. Each slice is 76.9 x 113.9 um (trial-1),
+8,761.5 um2 in run-2.
+
+The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9. The slices block
+M1 to M6 except for the M6 track bundles that they leave free for the top. The block's LEF is
+written with its occupied layers bloated, so the chip sees M1 to M9 as taken over the outline.
+
+Pins
+----
+
+Pins stand on the routing tracks of their layer. Bit 0 of each bus is its westmost or
+southmost pin.
+
+=====  =====  ========================  ===================================================
+Edge   Layer  Ports                     Placement
+=====  =====  ========================  ===================================================
+south  M5     ``clk``                   centre of the edge
+south  M5     ``adc_a_code`` (192)      evenly from the west edge of slice 0 to 4 um west
+                                        of ``clk``
+south  M5     ``adc_b_code`` (192)      evenly from 4 um east of ``clk`` to 1 um inside the
+                                        east core edge
+north  M5     ``dout_sample`` (224)     bits 28i to 28i+27 centred above slice i, 0.576 um
+                                        apart
+north  M5     ``dout_valid``            in the channel between slices 3 and 4
+west   M4     98 pins                   one row, 0.96 um apart from 2 um above the core
+=====  =====  ========================  ===================================================
+
+The west row holds, south to north, ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``,
+``rst_n``, ``reg_rst_n``, ``reg_clk``, ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``,
+``csr_ack`` and ``csr_rdata``. The east edge has no pin. Directions, widths and uses are in
+the Thaw-LIN interface, section Top ports.
+
+Clocks
+------
+
+``clk`` enters at the south-edge centre. A block trunk, a binary tree along the south strip,
+takes it to the eight slice clock pins at the slices' south-edge centres. A register trunk
+takes it to 17 taps, one in each strip region and one in the west block, and the tree builder
+builds only below the taps and the clock gates. The top's registers are padded to the slices'
+own insertion. The specification allows 600 ps of insertion from the ``clk`` pin and 100 ps
+of skew over all flops and SRAM clock pins, both measured flat.
+
+============================================  =============  =============  ==============
+Figure                                        SS             FF             Run
+============================================  =============  =============  ==============
+Flat insertion from the ``clk`` pin           535.7 ps       not recorded   run-6
+Flat skew over 22,213 sinks                   124.2 ps       83.3 ps        run-6
+Flat insertion, ECO in rounds                 535.8 ps       not recorded   run-7
+Flat skew, ECO in rounds                      77.8 ps        58.7 ps        run-7
+Flat insertion, last run with both corners    516.9 ps       334.9 ps       run-4
+Port skew of ``clk``                          26.3 ps        not recorded   run-6
+``reg_clk`` insertion                         197.6 ps       not recorded   run-2
+============================================  =============  =============  ==============
+
+Insertion at TT has not been measured.
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of the port's clock at the block's own registers, midway
+between early and late, at each corner. The insertion delay therefore does not consume them,
+and the chip must balance the converter's and the downconverter's clocks with that mean. In
+run-7's first ECO round, after its clock trim, the mean at SS was 486.5 ps from the ``clk`` pin
+(top registers 457.5 to 508.1 ps). The mean at FF is not recorded. The SDC states these
+budgets, the same in ``func`` and ``shift``.
+
+============================================================  ===========  ======  ===
+Ports                                                         Clock        Max     Min
+============================================================  ===========  ======  ===
+``adc_a_code``, ``adc_b_code`` (in)                           ``clk``      350 ps  0
+``dout_sample``, ``dout_valid`` (out)                         ``clk``      450 ps  0
+``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata`` (in)  ``reg_clk``  4 ns    0
+``csr_ack``, ``csr_rdata`` (out)                              ``reg_clk``  4 ns    0
+``scan_in[3:0]``, ``scan_out[3:0]``                           ``clk``      400 ps  0
+``scan_in[4]``, ``scan_out[4]``                               ``reg_clk``  4 ns    0
+============================================================  ===========  ======  ===
+
+The converter halves must therefore change their codes at the pins no earlier than the mean
+arrival of the launching edge and settle them within 350 ps after it. The block's outputs
+settle at least 450 ps before the next edge's mean arrival and change no earlier than the
+launching edge's. The downconverter must capture them with at most 450 ps of wire and setup,
+and with a hold requirement at its pins of at most 0 ps. Inputs are timed as driven by a
+BUFx4_ASAP7_75t_R and outputs as loaded with 4 fF, and the neighbours must drive and load no
+worse.
+
+The latency from the converter pins to the downconverter pins is 11 ``clk`` cycles against
+the limit of 13, and the throughput is 16 samples per cycle (bench workload, run-2's
+sign-off).
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each reaches only the first stage of
+its own two-flop synchroniser, and in ``func`` the SDC bounds its wire to 1 ns with no hold
+check. Either reset alone leaves the other domain running.
+
+=============  ======================  ===============================================
+Reset          Minimum low time        In the other clock
+=============  ======================  ===============================================
+``rst_n``      8 ``clk`` cycles        none, since ``rst_n`` clears no ``reg_clk`` flop
+``reg_rst_n``  4 ``reg_clk`` cycles    the ``clk`` side sees the request fall within
+                                       2 ``clk`` cycles, which the 4 ``reg_clk`` cycles
+                                       cover
+=============  ======================  ===============================================
+
+After ``rst_n`` rises, the slices initialise their tables and accumulators over 128 cycles.
+``dout_valid`` rises with the first valid sample, 137 ``clk`` edges after the first edge at
+which the synchroniser samples ``rst_n`` high, and register requests wait until
+initialisation ends.
+What each reset clears is given in the Thaw-LIN specification, sections Resets and Event
+timing.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on ``reg_clk`` with a
+16-bit byte address and 32-bit data. The master holds ``csr_write``, ``csr_addr`` and
+``csr_wdata`` with ``csr_req`` high until ``csr_ack`` rises, and starts the next transfer only
+after ``csr_ack`` has fallen. A transfer takes about five ``reg_clk`` cycles. No request is
+acknowledged while the logic behind it is in reset. The protocol, the register map and the
+outcome of requests that meet are in the Thaw-LIN interface, sections Register-port protocol,
+Register map and Meeting requests.
+
+Scan and test
+-------------
+
+In functional operation ``scan_en`` and ``test_mode`` are held low. In ``shift`` both clocks
+run at 100 MHz from the tester, ``scan_en`` is high, which also opens every clock gate, and
+``test_mode`` is high, so both resets come straight from their pins as synchronous inputs of
+their own domain with a 4 ns budget.
+
+=======  ======================  =============  ======================================
+Chain    Ends                    Clock          Length
+=======  ======================  =============  ======================================
+0 to 3   ``scan_in[3:0]``,       ``clk``        5,521 or 5,522 flops through the
+         ``scan_out[3:0]``                      slices and the top (run-4)
+4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-4)
+         ``scan_out[4]``
+=======  ======================  =============  ======================================
+
+No chain ends on a synchroniser's first stage. The scan shift simulation passed on all five
+chains of run-4's and run-5's netlists.
+
+Power
+-----
+
+The top's grid has M1 and M2 rails in the strips and the west block, stacked straight up to
+M7 straps of 0.544 um every 10.8 um. Over each slice a pair of M7 straps every 2.7 um lands on
+the slice's M6 supply pins, with one pair centred on the slice. An M8/M9 mesh of 1.9 um
+straps, a pair every 5 um, carries the supply across the die, and the chip feeds it on M9.
+Inside the slice, M5 and M6 straps repeat every 5.4 um over its whole area.
+
+The IR figures assume a bump array of 40 um pitch per rail. VDD bumps stand at 20 um plus a
+multiple of 40 um in both directions from the die's origin, and VSS bumps are offset by half a
+pitch in both directions. Each bump has a 16 um pad and feeds three points on each M9 strap
+of its rail under the pad. The committed feed points (459 on VDD, 450 on VSS) were written
+from run-4's routed grid. With any other bump map the feed points must be written again and
+the top's drop judged again.
+
+The specification allows 3% static drop per rail, shared as 1% in the slice and 2% in the
+top, since the two levels' drops add.
+
+=============  =====  ================================  ==============
+Level          Share  Drop                              Run
+=============  =====  ================================  ==============
+``lin_slice``  1%     0.63% (4.4 mV)                    run-2
+``thaw_lin``   2%     1.06% on VDD, 1.38% on VSS        run-6
+=============  =====  ================================  ==============
+
+Both figures are sign-off's, and the two levels add to at most 2.01%. The slice's drop is
+judged with ideal supplies on its 21 M6 pin straps per rail, and the top's with each slice's
+current entering at those pins. Each slice draws 54.0 mW (44.2 mW in its eight SRAMs) in
+run-2's sign-off, and the block 446.9 mW in run-6's.
+
+SRAM view
+---------
+
+The 64 SRAMs (``fakeregfile_128x64``) have a single Liberty view, at the typical corner. Its
+arcs are read at every corner and derated by 10% in place of the 5% OCV. Sign-off takes each
+SRAM's power under the workload from the same view, 5.52 mW, which is above the 3 mW at which
+the specification states the drop. Every timing, power and IR figure in these notes rests on
+that view and is an estimate. The top's sign-off figures also rest on the slice's Liberty
+view in place of its layout, and only the flat run times both levels from their own
+parasitics.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
+levels with their checksums. No run record shows them built, and any top views today would
+come from a layout that is not signed off.
+
+Open items
+----------
+
+These checks of the top fail in its last full sign-off, on run-6, and stand in the pending
+list with run-6's figures:
+
+* Setup misses by 25.8 ps at SS on 2 endpoints (``u_window/win_hi[24]`` to
+  ``u_slice_7/coef_wdata[56]``). Hold is met in every mode and corner (+9.2 ps).
+* Slew is over on 35 pins at SS. 21 lie on nets that cross the slice row in the channels on
+  M3 and M5 (worst 529 ps against 320 ps), and 14 are slice inputs behind 85 um segments of
+  the coefficient bus (worst 143.9 ps against 100 ps). Capacitance is met.
+* The flat timing misses setup by 31.1 ps at SS on 2 endpoints and the skew limit at SS
+  (see `Clocks`_). It meets hold in both modes (+7.4 ps at FF) and the insertion limit.
+
+Later runs did not close them. Run-7, the ECO in rounds on run-5's route, brought the flat
+skew inside its limit and slew to 16 pins but setup to -103.7 ps, and was not fully signed
+off. Run-8 routed the crossings on M7, with the channels closed on M3 and M5, and read
+-79.9 ps of setup and 32 slew pins once extracted. It was stopped before sign-off. A repeater
+in the middle of a crossing needs rows in the channels, which placement trials have not yet
+made work (Top closure after run-4, section Rows in the channels, judged at placement).
+
+Beside these, the following items are open:
+
+* The flow repairs with one set of constraints that holds the hold checks of both modes, since
+  the installed OpenROAD stopped with two modes defined. The ECO stage then checks each mode's
+  own constraints.
+* Each ECO round routes over the whole top (1 h 18 min on 7 threads in run-7's first round),
+  and its design rule repair weakens the drive into long segments where no cell can stand
+  (run-7's second round took setup from -35.1 to -103.7 ps). Nets that it adds are timed
+  without parasitics until the next round extracts them, and an estimate from placement
+  stopped in the installed OpenROAD.
+* The flow's own repair at the top's global route is skipped, and the project's own repair
+  runs once there instead. The global route reduces M6 by 10% in place of the platform's
+  25%, and the detailed route stops after 34 iterations.
+* The slice's utilisation is 57.4% (run-2), 5.4 points over the planned 52%, inside its
+  outline.
+* Two slice mutants survive, gates stuck open on registers that are always reloaded before
+  use, and three at the top that no port can observe.
+* Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
+  than the specification's (see `SRAM view`_).
+* The feed points come from the assumed bump array, not from a chip bump map.
+* No ``make signoff`` from an empty build folder has ended. It must run without ``-j``, which
+  would reach the flow's own make.
+* Sign-off's record holds run-2's top, so any new top layout fails it until a run that
+  passes every other check is recorded.
+
+Not yet measured: the insertion and the mean clock arrival at FF and TT on the current
+layouts, the ``reg_clk`` tree since run-2, and the drop at a chip bump map.
