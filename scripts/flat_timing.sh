@@ -15,6 +15,9 @@ clock tree in the func sessions. SLICE and TOP each name one level's netlist and
   -m MODES    default "func shift"
   -c CORNERS  default "SS FF": setup at SS, hold at FF
 
+FLAT_RUN (a run label) and FLAT_COMMIT (a commit hash), when set, name the inputs' run and
+commit at the head of the summary and of every clock report, which otherwise say "not given".
+
 Exit status: 0 every target met, 1 a target missed, 2 a session that could not finish.
 TEXT
 }
@@ -116,6 +119,13 @@ for level in lin_slice thaw_lin; do
 done
 mkdir -p "$out/netlist"
 rm -f "$out"/summary.txt "$out"/*/summary.txt
+
+# RUN AND COMMIT
+run_label=${FLAT_RUN:-}
+commit=${FLAT_COMMIT:-}
+echo "INFO run: ${run_label:-not given}" > "$out/summary.txt"
+echo "INFO commit: ${commit:-not given}" >> "$out/summary.txt"
+
 sed -E '/^\s*\S+\s+\S+\s*\(\s*\)\s*;\s*$/d' "$slice_netlist" > "$out/netlist/lin_slice.v" || fatal "cannot copy $slice_netlist"
 sed -E '/^\s*\S+\s+\S+\s*\(\s*\)\s*;\s*$/d' "$top_netlist" > "$out/netlist/thaw_lin.v" || fatal "cannot copy $top_netlist"
 
@@ -127,6 +137,7 @@ for mode in $modes; do
     mkdir -p "$session"
     echo "flat timing: $mode at $corner"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$session FLAT_PLATFORM=$platform \
+    FLAT_RUN=$run_label FLAT_COMMIT=$commit \
     FLAT_SLICE_NETLIST=$out/netlist/lin_slice.v FLAT_SLICE_SPEF=${slice_spef//%CORNER%/$corner} \
     FLAT_TOP_NETLIST=$out/netlist/thaw_lin.v FLAT_TOP_SPEF=${top_spef//%CORNER%/$corner} \
       /usr/bin/time -o "$session/resources.txt" -f "%e s elapsed, %M kB peak memory" \
