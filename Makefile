@@ -284,12 +284,14 @@ scan-shift-negative: thaw_lin-final
 # FLAT TIMING
 # Both routed levels timed flat in every mode and corner, with the flat clock report
 # (build/flat/summary.txt). FLAT_SLICE and FLAT_TOP may name sign-off output folders in
-# place of the flow's results.
+# place of the flow's results. FLAT_RUN names the run in the reports, beside the commit.
 FLAT_SLICE ?= $(SLICE)
 FLAT_TOP ?= $(TOP)
 .PHONY: flat-timing flat-selftest
+FLAT_RUN ?=
 flat-timing: lin_slice-final thaw_lin-final
-	bash scripts/flat_timing.sh -o build/flat $(FLAT_SLICE) $(FLAT_TOP)
+	FLAT_RUN="$(FLAT_RUN)" FLAT_COMMIT="$$(git rev-parse HEAD)" \
+	  bash scripts/flat_timing.sh -o build/flat $(FLAT_SLICE) $(FLAT_TOP)
 
 flat-selftest: lin_slice-final thaw_lin-final
 	FLAT_NEGATIVE_WORK=build/flat/negative bash tests/checks/flat_negative.sh
