@@ -65,7 +65,7 @@ needs a reason from a report, a review finding or a failing test.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and the SRAM's simulation model in `rtl/macro/` |
-| `tests/` | the top-level testbench, the four-state reset bench, the scan shift bench, the vectors in `tests/cases/` and the own checks' negative tests in `tests/checks/` |
+| `tests/` | the top-level testbench, the four-state reset bench, the scan shift bench, the vectors in `tests/cases/`, the own checks' negative tests in `tests/checks/` and the formal proof of the window's two-cycle paths in `tests/formal/` |
 | `model/` | the bit-exact model, its self-test, the vector generator and the studies |
 | `constraints/` | SDC per level and mode (`func`, `shift`), and the flow's own SDC |
 | `flow/` | ORFS configuration and hooks: synthesis, scan, floorplan, pins, macros, power grid, clock tree balance, abstracts and views |
@@ -77,8 +77,8 @@ needs a reason from a report, a review finding or a failing test.
 ## Tools
 
 The project needs the machine's OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
-`read_slang`, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, ImageMagick's `convert`,
-Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only
+`read_slang`, OpenSTA (`sta`), Verilator, Icarus Verilog, SymbiYosys (`sby`) with Yices, KLayout,
+ImageMagick's `convert`, Python 3 with numpy, and the `signoff` command, which is the project's sign-off. Only
 `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Test command
@@ -88,7 +88,8 @@ make check
 ```
 
 It runs the model's self-test, regenerates the vectors and compares them with the committed
-ones, runs the four-state reset simulation, runs
+ones, runs the four-state reset simulation, proves the coefficient window's two-cycle paths
+(and sees the proof fail on two mutants of the RTL), runs
 `signoff run signoff/thaw_lin.toml --only lock,design,bench,coverage,mutants`, takes `lin_slice`
 through placement with the CI placement checks and the floorplan check, and runs
 `signoff run --early` on the placed slice and on the top's synthesised netlist. It ends with a
@@ -100,7 +101,8 @@ line `N passed, N failed`.
 |---|---|
 | `make lin_slice`, `make thaw_lin` | a level to routed database and GDS (the top builds the slice and its abstract first, and runs its ECO stage on the routed database, with reports in `build/flow/reports/asap7/thaw_lin/base/eco_*.rpt`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on `lin_slice` and then `thaw_lin`, then `make own-checks` |
-| `make own-checks` | the project's own checks of the routed levels: layout figures, four-state reset simulation, scan shift at both levels, flat timing with the clock report |
+| `make own-checks` | the project's own checks of the routed levels: layout figures, four-state reset simulation, the window proof, scan shift at both levels, flat timing with the clock report |
+| `make window-proof`, `make window-proof-negative` | the proof of the coefficient window's two-cycle paths, which the functional SDC relaxes, and the same proof on two mutants, which must fail |
 | `make check-selftest`, `make flat-selftest`, `make scan-shift-negative` | each own check on bad inputs, which must fail |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views` |
 | `make images`, `make images-final` | pictures of the placed and routed levels |
