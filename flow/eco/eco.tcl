@@ -250,8 +250,9 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 # The top's global route settings (layer adjustments, and the channels between slices closed on
-# M3 and M5) hold for the nets that the ECO routes again.
-source $::env(ECO_ROUTE_LAYERS_TCL)
+# M3 and M5) hold for the nets that the ECO routes again. The flow sources them inside a
+# procedure, and so does the ECO, whose own variables they would otherwise overwrite.
+apply {{} {source $::env(ECO_ROUTE_LAYERS_TCL)}}
 global_route -start_incremental
 eco_clock_trim $channel $clock_plan
 
