@@ -149,7 +149,7 @@ thaw_lin: thaw_lin-final
 # CHECKS
 # CI holds the globally placed slice to its constraints, macros and supplies, and the legalised
 # slice to its floorplan and scan targets.
-.PHONY: ci-place check-floorplan images images-final slice-budgets
+.PHONY: ci-place check-floorplan images images-final slice-budgets slice-budgets-routed
 ci-place: lin_slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=scripts/ci_place_checks.tcl RUN_LOG_NAME_STEM=ci_place_checks \
 	  STAGE_ODB=3_3_place_gp.odb
@@ -163,6 +163,18 @@ check-floorplan:
 # The top's paths at the slice pins, from which the slice's port budgets are derived
 slice-budgets: thaw_lin-place
 	$(TOP_ORFS) run RUN_SCRIPT=flow/report_slice_budgets.tcl RUN_LOG_NAME_STEM=slice_budgets
+
+# The same paths on the routed top, with extracted parasitics and propagated clocks, each
+# against its budget. The budgets count from the slice's reference register, whose clock
+# arrival is first read from the routed slice in a session of its own.
+SLICE_BUDGET_CLOCK = $(abspath $(TOP_REPORTS))/slice_budget_clock.txt
+slice-budgets-routed: thaw_lin-final
+	$(SLICE_ORFS) run RUN_SCRIPT=flow/report_slice_budgets_routed.tcl RUN_LOG_NAME_STEM=slice_budget_clock \
+	  BUDGET_STEP=slice BUDGET_ODB=$(SLICE)/6_final.odb BUDGET_SPEF=$(SLICE)/6_final.spef \
+	  BUDGET_CLOCK=$(SLICE_BUDGET_CLOCK)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/report_slice_budgets_routed.tcl RUN_LOG_NAME_STEM=slice_budgets_routed \
+	  BUDGET_STEP=top BUDGET_ODB=$(TOP)/6_final.odb BUDGET_SPEF=$(TOP)/6_final.spef \
+	  BUDGET_CLOCK=$(SLICE_BUDGET_CLOCK)
 
 # Pictures of the placed and routed levels, drawn offscreen
 images: lin_slice-place thaw_lin-place

@@ -534,6 +534,13 @@ gate enables 147 ps short at SS in the first routed pass (run-1). Each column no
 copy of the register, placed beside it, so 300 ps is kept. At FF the earliest arrivals are 0 ps,
 and the outputs must hold for 32 ps (30 ps of group skew and 2 ps of hold).
 
+The figures in the table are from placement. We take the routed figures from
+``make slice-budgets-routed``, which times the same paths on the routed top with extracted
+parasitics and propagated clocks and gives each group's margin against its budget. Like the
+budgets, its figures count from the clock at the slice's reference register, which arrives one
+slice insertion after the clock at the slice's ``clk`` pin. The window's staged word is taken
+over the two cycles that the top allows it.
+
 Power
 -----
 

@@ -107,6 +107,7 @@ line `N passed, N failed`.
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views` |
 | `make images`, `make images-final` | pictures of the placed and routed levels |
 | `make slice-budgets` | the top's paths at the slice pins, from which the slice's budgets come |
+| `make slice-budgets-routed` | the same paths on the routed top, with each group's margin against its budget (`build/flow/reports/asap7/thaw_lin/base/slice_budgets_routed.rpt`) |
 | `make bump-sources` | the top's supply feed points under the assumed bumps (`signoff/thaw_lin.power.toml`), written from the routed grid; `make signoff` runs it first. The committed file is from run-4's routed grid |
 
 Stages rerun when the content of their inputs changes, not their dates.
