@@ -129,6 +129,26 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - 0 (router); deck not run
      - 94,148 die
      - closure.rst
+   * - run-8
+     - ``thaw_lin``
+     - build from an empty folder (slice signed off); top from global route at cef6703, detailed route, extraction (stopped at the ECO stage)
+     - -79.9 (extracted)
+     - -
+     - -5.3 (extracted)
+     - 0
+     - 1 (router)
+     - 94,148 die
+     - closure.rst
+   * - run-9
+     - ``thaw_lin``
+     - top from synthesis at 740284a (west block region, window paths over two cycles), route, ECO in two rounds at e11a079, sign-off (FAIL), own checks
+     - -51.6 (sign-off)
+     - -159 (sign-off)
+     - +10.1 (sign-off, every mode)
+     - 0
+     - 0 (router), 0 judged in 194 windows (deck)
+     - 3,977 own cells, 94,148 die
+     - closure.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.

@@ -537,3 +537,141 @@ the blockages made in the floorplan hook is left out: that hook runs before the 
 placement, so they did not stand over the channels. A fence that only the repairs' buffers may
 enter, or rows made only after global placement, are the next tries; nothing of this is
 committed.
+
+The west block as a region, and the window's two-cycle paths
+------------------------------------------------------------
+
+Run-8's worst paths began in ``u_window``, which global placement had spread along the north
+strip beside the slices' read-data pins (1,375 cells, x 56 to 646 um, median y 126.9 um). Its
+staging registers then drove the coefficient bus across the slice row to the slices'
+south-edge pins, through channels where no repeater can stand. Counted on run-8's placement,
+173 nets had pins both below and above the slice row without passing the west block, 81 of
+them driven from ``u_window`` and 10 from ``u_sequencer``.
+
+The plan puts the register port, the sequencer and the window in the west block. From commit
+899b9e4 a region over the west block (x 1.08 to 19.46 um, the core's full height) holds them
+through global placement, and the global-placement hook removes it, so that the repairs, the
+clock tree and detailed placement see no region (``flow/thaw_lin/west_block.tcl``). Only the
+window's read multiplexer stays free, to gather the slices' 512 read-data bits along the
+north strip; it is found as the window's cells that the slices' ``coef_rdata`` pins reach
+through logic alone.
+
+Judged at placement (ideal clocks, ``3_timing.log``), the first try held only the modules'
+registers in the region and left setup at -187.2 ps: the read select ``win_cmd[10:8]`` went
+from the west block to the multiplexer cells along the north strip and their result came
+back, 1,300 um in one cycle::
+
+    Startpoint: u_window/win_cmd[8]$_SDFF_PN0_
+    Endpoint: u_window/win_lo[7]$_SDFF_PN0_
+                            -187.2   slack (VIOLATED)
+
+That path has two cycles by design. A read command loads ``win_cmd`` on its start edge, and
+the staging registers take the word five edges later, and ``win_cmd`` cannot load while a
+command is busy. The staged word into the slices has two cycles as well: a slice takes
+``coef_wdata`` on the edge after its ``coef_valid`` bit rises, and the staging registers load
+only on register writes to their own addresses and at the end of a read command, never on a
+start edge. Commit 84b91fb gives both paths a multicycle of two in the functional
+constraints, and ``make window-proof`` proves both properties by k-induction on the register
+port and the window as the top wires them, with covers that reach a read load and a write
+command. ``make window-proof-negative`` removes the register port's busy interlock, and then
+lets every register write load the low staging register; the proof fails on both, as it
+must. Both run in ``make check``.
+
+A first try at the exceptions named the plain flops, which the floorplan's scan swap replaces
+by new instances, so the exceptions were written out empty (``set_multicycle_path -setup
+-from 2``) and the flow timed the paths in one cycle. The floorplan hook now reads the
+constraints again after the swap.
+
+=========================================================  ==============  ===========
+Placement of the top                                       Setup WNS, SS   Endpoints
+=========================================================  ==============  ===========
+Run-8 (no region)                                          +39.5 ps        0
+West block region, registers only                          -187.2 ps       64
+Region for all but the read multiplexer                    -41.9 ps        2
+The same, with both two-cycle paths (run-9)                -62.6 ps        5
+Staging registers held in the block's top 37 um (scratch)  -162.2 ps       31
+=========================================================  ==============  ===========
+
+The scratch try split the west block in two regions, the staging registers in its top 37 um
+and the rest below, so that the read multiplexer would stay in the north strip. Its placement
+was worse on the slices' error outputs into the monitors (-162.2 ps) and on the read data
+(-99.2 ps), and it was stopped in its global route; nothing of it is committed.
+
+Placement's ideal clocks put the top's registers at zero, while the slice's abstract carries
+its own insertion on its outputs and inputs. Once the tree pads the top's registers to the
+slices' insertion, the paths out of the slices gain about 170 ps and the paths into them lose
+as much, so these figures only rank the tries. Run-9's global route ended
+with no overflow and 3.0% of M7 used, and its repair at global route left setup at -7.0 ps
+and hold at +15.0 ps (estimated). The region did not remove the crossings: 150 nets still
+have pins both below and above the slice row outside the west block, against 180 in run-8's
+global route. 21 are inside the read multiplexer, about 15 carry the staged word (now two
+cycles), 28 are the scan hops from each slice's north-edge scan outputs, and most of the rest
+are scan hops between the strips and the column resets' copies to the monitors.
+
+Run-9: route and ECO rounds
+---------------------------
+
+Run-9 is ``make signoff`` at commit 740284a in a build folder that held the slice's stages
+from the build of commit 1e8c2b3, whose inputs are the same by content, so only the top was
+built: synthesis to detailed route (1 h 19 min on 14 threads, 0 markers, 43 GB peak). Its ECO
+stage stopped at once: the top's route settings, which the ECO sources since commit cef6703,
+set a loop variable ``channel`` that overwrote the ECO's report channel::
+
+    Error: eco.tcl, 256 can not find channel named "597.024 11.136 603.072 125.076"
+
+No ECO round had run since that commit. Commit e11a079 sources the settings inside a
+procedure, as the flow itself does, and the ECO stage went on from the routed database.
+
+====================================  ==============  ============  =========
+Extracted, flow constraints           Setup (SS)      Hold (FF)     Slew pins
+====================================  ==============  ============  =========
+Routed (run-8, no region)             -79.9 ps (30)   -5.3 ps (6)   32
+Routed (run-9)                        -107.6 ps (29)  -22.8 ps (2)  34
+After ECO round 1 (run-9)             -72.3 ps (16)   +7.5 ps       5
+After ECO round 2 (run-9, ``func``)   -51.6 ps (10)   +10.1 ps      1
+After ECO round 2 (run-9, ``shift``)  +1,845.6 ps     +8.6 ps       1
+====================================  ==============  ============  =========
+
+Each round estimated its result well inside the limits (+10.6 ps and +10.4 ps of setup, no
+slew pin) and its route was clean (0 markers; the first round's detailed route took 1 h 3 min
+on 14 threads, with a 20 GB peak). The extraction that follows each round reads 60 to 80 ps
+worse than the estimate, since the new nets are timed with the bus's resistance and
+capacitance per um and not their own.
+
+On the routed database the west block's clock leaves stood 54 to 70 ps before the top
+registers' mean (403.5 to 512.6 ps, mean 473.5 ps): the tree builder balanced the register
+tree's taps before the region brought about 1,000 more registers to the west tap. The first
+round's clock trim padded 28 leaves with 96 buffers, and its repair took the read data from
+the slices (``u_slice_7/coef_rdata[40]`` to ``u_window/win_hi[8]``, -107.6 ps) and the monitors'
+results into ``u_csr_access/core_rdata`` (-88.5 ps) inside their limits. What remains after the
+first round are one-cycle paths that run the die's length from the west block, or broadcast
+over the north strip:
+
+* ``u_csr_bank/threshold`` to each monitor's ``converged`` flag, -72.3 ps (6 endpoints)
+* ``u_sequencer/active_config`` to ``u_slice_7/ctl_mu_slope``, -70.6 ps (5 endpoints, slices 6
+  and 7)
+* ``u_window/win_cmd`` to ``u_slice_7/coef_level`` and ``coef_lane``, -35.2 ps (5 endpoints)
+
+After the second round the last one leads (-51.6 ps): ``win_cmd[6]`` to ``u_slice_7/coef_level[6]``
+runs through 19 buffers along the south strip, 749 ps from the register's output to the slice
+pin, about 115 ps per 100 um. The threshold broadcast stands at -23.9 ps.
+
+The second and third are the plan's west-block-to-slice-7 paths (up to 660 um in one cycle),
+which the region now places as the plan draws them; in run-6 the same logic stood in the
+north strip, nearer the middle.
+
+Run-9's sign-off (``signoff run signoff/thaw_lin.toml``, in the same ``make signoff``) passes 26
+checks and leaves two open and one failed:
+
+* ``slack``: setup -51.6 ps at SS in ``func`` (10 of 7,265 endpoints, 159 ps in all), worst
+  ``u_window/win_cmd[6]`` to ``u_slice_7/coef_level[6]``; every other mode and corner meets
+  setup (``shift`` +493.3 ps at SS), and hold is met everywhere (+10.1 ps at FF).
+* ``electrical``: one pin over its slew limit at SS and TT in both modes,
+  ``u_window/wire12739/A`` at 355.9 ps against 320 ps; capacitance met.
+* ``record``: runs/signoff.csv still holds run-2's top. Run-9 is not recorded, since it does
+  not pass every other check.
+
+Beside them: clocks (port skew 38.1 ps, clock slew 31.0 ps, mean arrival at the port registers
+446.7 ps at SS), routing (0 router markers), LVS, the deck (0 judged
+markers in 194 of 966 windows), IR drop (1.26%, 8.8 mV), power (446.4 mW), equivalence, gate
+simulation, bench, coverage and mutants pass.

@@ -13,21 +13,21 @@ monitors and an asynchronous register port.
 The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` on run-2's
 layout, run again at the limits fixed at RTL freeze (commit 5526055), which add the outline and
 take each SRAM at its Liberty figure.
-The top is **not signed off**. Run-6 (runs/closure.rst), run-5's route through the ECO stage,
-passes 26 sign-off checks, among them hold in both modes (+9.2 ps), clocks, routing, LVS, IR
-drop and the deck, and misses setup (-25.8 ps at SS, 2 endpoints) and slew (35 pins). 21 of
-those slew pins and the setup paths lie on the 173 nets that cross the row of slices, mostly the
-coefficient bus from `u_window` in the north strip to the slices' south-edge pins: with M7 left
-almost unused by the global route, they ran through the 6 um channels between slices on M3 and
-M5, where no repeater can stand. The top's global route now closes those channels on M3 and M5
-and keeps 90% of M7 (commit cef6703), which moves the crossings onto M7 with no overflow, but
-run-8, routed that way, read -79.9 ps of setup and 32 slew pins once extracted: the crossings
-jog on M6 to free M7 tracks and still cannot take a repeater, since the floorplan keeps the
-channels free of rows. The ECO stage now works in two rounds that
-each extract in a session of their own and keep every wire they do not change, and pads clock
-leaves that routing left early: on run-5's route (run-7) its layout stays clean and holds
-hold, and the flat skew falls from 124.2 to 77.8 ps at SS, but on the old crossings its repair
-made setup worse (-103.7 ps).
+The top is **not signed off**. Run-9 (runs/closure.rst), the top built anew at commit 740284a
+with its ECO stage at e11a079, passes 26 sign-off checks, among them hold in every mode and
+corner (+10.1 ps), clocks, routing, LVS, IR drop and the deck, and leaves two open: setup
+(-51.6 ps at SS in `func`, 10 endpoints) and slew (1 pin, 355.9 ps against 320 ps). The
+failing paths run in one cycle from the west block to slice 7 (`u_window/win_cmd` to
+`coef_level`, `u_sequencer/active_config` to `ctl_mu_slope`), or broadcast the monitors'
+threshold over the north strip. A region now holds the register port, the sequencer and the
+coefficient window in the west block through global placement, as the plan draws them, and the
+window's staged word and read select are timed over two cycles, as a formal proof shows
+(`make window-proof`). Earlier runs lost their setup on the coefficient bus that crossed the
+row of slices from the north strip, where no repeater can stand (run-6: -25.8 ps and 35 slew
+pins; run-8: -79.9 ps and 32 slew pins before its ECO). The sign-off figures of the top rest
+on the slice's Liberty view, and every figure that involves the SRAMs rests on their
+typical-only view, so both are estimates; the flat run times both levels from their own
+parasitics.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -47,17 +47,17 @@ needs a reason from a report, a review finding or a failing test.
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
 | Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
-| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4; **-164.8 ps** in run-5; **-25.8 ps** in run-6; **-103.7 ps** in run-7 | run-2, run-4 to run-7, sign-off |
-| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4; +6.5 ps in both in run-5; +9.2 ps in both in run-6 | run-2, run-4 to run-6, sign-off |
+| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4; **-164.8 ps** in run-5; **-25.8 ps** in run-6; **-103.7 ps** in run-7; **-51.6 ps** (10 endpoints) in run-9 (estimate: slice Liberty view) | run-2, run-4 to run-7, run-9, sign-off |
+| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4; +6.5 ps in both in run-5; +9.2 ps in both in run-6; +10.1 ps in both in run-9 | run-2, run-4 to run-6, run-9, sign-off |
 | Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4; 535.7 ps, **124.2 ps** in run-6; 535.8 ps, 77.8 ps in run-7 | run-2, run-4, run-6, run-7, `flat-timing` |
 | Flat setup at SS | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4; **-31.1 ps** in run-6; **-107.0 ps** in run-7 | run-2, run-4, run-6, run-7, `flat-timing` |
-| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4; 26.3 ps, 38.3 ps in run-6 | run-2, run-4, run-6, sign-off |
-| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4; **35 pins**, 0 in run-6; **16 pins**, 0 in run-7 | run-2, run-4, run-6, run-7, sign-off |
-| Top outline | at most 100,000 um2 | 94,148 um2 | run-4, sign-off |
-| Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4; 1.38% (VSS), 1.06% (VDD) in run-6 | run-2, run-4, run-6, sign-off |
-| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4 and run-6; LVS clean in run-4, run-6, run-7 | run-2, run-4, run-6, run-7, sign-off |
-| Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4 | run-2, run-4, `check-layout-top` |
-| Scan shift, slice and top | every chain | PASS (4 x 598; 4 x 5,521 and 87) | run-2, run-4 (top), `scan-shift-*` |
+| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4; 26.3 ps, 38.3 ps in run-6; 38.1 ps, 31.0 ps in run-9 | run-2, run-4, run-6, run-9, sign-off |
+| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4; **35 pins**, 0 in run-6; **16 pins**, 0 in run-7; **1 pin** (355.9 ps against 320 ps), 0 in run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
+| Top outline | at most 100,000 um2 | 94,148 um2 | run-4, run-9, sign-off |
+| Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4; 1.38% (VSS), 1.06% (VDD) in run-6; 1.26% (worst rail, 8.8 mV) in run-9 (estimate: SRAMs at their typical view's figure) | run-2, run-4, run-6, run-9, sign-off |
+| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4, run-6 and run-9; LVS clean in run-4, run-6, run-7, run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
+| Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4; 18.1%, 3.69% in run-9 | run-2, run-4, run-9, `check-layout-top` |
+| Scan shift, slice and top | every chain | PASS (4 x 598; 5,521 or 5,522 and 87) | run-2, run-4 and run-9 (top), `scan-shift-*` |
 | Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
 
 ## Layout of the repository
