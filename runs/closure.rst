@@ -675,3 +675,43 @@ Beside them: clocks (port skew 38.1 ps, clock slew 31.0 ps, mean arrival at the 
 446.7 ps at SS), routing (0 router markers), LVS, the deck (0 judged
 markers in 194 of 966 windows), IR drop (1.26%, 8.8 mV), power (446.4 mW), equivalence, gate
 simulation, bench, coverage and mutants pass.
+
+The own checks in the same run pass but for the flat timing: layout figures of both levels
+(the top's SLVT share 18.1%, hold buffers 3.69% of its cell area), the four-state reset
+simulation, the window proof, and scan shift through every chain of both levels. The flat run
+(``make flat-timing``, both levels from sign-off's netlists and each slice copy's parasitics)
+misses setup on the same paths and meets every clock target::
+
+    FAIL func SS setup: worst slack -53.5 ps, TNS -189.7 ps, 12 violating endpoints
+    PASS func SS clk insertion: 513.3 ps, limit 600 ps, at u_csr_bank/pending_config[2]$_SDFF_PN0_/CLK
+    PASS func SS clk skew: 75.9 ps over 22213 sinks, limit 100 ps
+    PASS func FF hold: worst slack 2.9 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS func FF clk skew: 73.2 ps over 22213 sinks, limit 100 ps
+    PASS shift FF hold: worst slack 2.9 ps, TNS 0.0 ps, 0 violating endpoints
+    INFO func SS clk share: skew between the slice means 24.3 ps, 20 ps planned, over
+    INFO func SS clk share: top groups against the slices' mean 34.7 ps (top g_column_reset[7].u_copy at 443.4 ps, slices 478.1 ps), 30 ps planned, over
+    INFO func SS clk share: insertion to the slice clock pins 278.2 to 287.6 ps (u_slice_4/clk), 250 ps planned, over
+
+The worst flat path, ``u_window/win_cmd[6]`` to ``u_slice_7/u_window/level[6]`` (-53.5 ps), is
+sign-off's worst path with the slice's own wires (-51.6 ps on its Liberty view).
+
+What stays open, and the next tries, each at its cause:
+
+* The west block's one-cycle paths to slice 7 (``coef_level``, ``coef_lane``, ``coef_write`` and
+  ``ctl_mu_*``) are long by design, 660 um in one cycle. The ECO's clock trim padded the west
+  block's leaves to the top registers' mean, 60 to 75 ps later than routing left them, which
+  also delays these launches; padding them only to 40 ps short of the mean would return most
+  of that to these paths and keep the flat skew under its limit. A register stage on these
+  fields towards the eastern slices is the RTL change that the report justifies if that does
+  not close.
+* The threshold broadcast to the 16 monitors' ``converged`` flags (-23.9 ps): in sign-off the
+  flags' capture clock arrives at 410.5 ps, about 95 ps before the threshold register's launch
+  (506.0 ps). The second round's clock trim found no register leaf more than 40 ps early
+  (438.1 to 513.0 ps at SS); how its measure and sign-off's derated capture clock differ was
+  not read.
+* Each ECO round's estimate was 60 to 80 ps better than the next extraction; a round that plans
+  its new nets with their own estimate, not the bus's per-um figures, is not in the flow (the
+  installed OpenROAD stopped on it, see above).
+* The crossings of the slice row that remain (150 nets) are off the failing paths. The one slew
+  miss is a repair buffer's input in ``u_window`` (``wire12739/A``), whose net was not read.
+

@@ -49,8 +49,8 @@ needs a reason from a report, a review finding or a failing test.
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
 | Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4; **-164.8 ps** in run-5; **-25.8 ps** in run-6; **-103.7 ps** in run-7; **-51.6 ps** (10 endpoints) in run-9 (estimate: slice Liberty view) | run-2, run-4 to run-7, run-9, sign-off |
 | Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4; +6.5 ps in both in run-5; +9.2 ps in both in run-6; +10.1 ps in both in run-9 | run-2, run-4 to run-6, run-9, sign-off |
-| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4; 535.7 ps, **124.2 ps** in run-6; 535.8 ps, 77.8 ps in run-7 | run-2, run-4, run-6, run-7, `flat-timing` |
-| Flat setup at SS | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4; **-31.1 ps** in run-6; **-107.0 ps** in run-7 | run-2, run-4, run-6, run-7, `flat-timing` |
+| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4; 535.7 ps, **124.2 ps** in run-6; 535.8 ps, 77.8 ps in run-7; 513.3 ps, 75.9 ps in run-9 (339.7 ps, 73.2 ps at FF) | run-2, run-4, run-6, run-7, run-9, `flat-timing` |
+| Flat setup at SS, flat hold at FF | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4; **-31.1 ps** in run-6; **-107.0 ps** in run-7; **-53.5 ps** (12 endpoints) and hold +2.9 ps in run-9 (estimate: SRAMs at their typical view) | run-2, run-4, run-6, run-7, run-9, `flat-timing` |
 | Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4; 26.3 ps, 38.3 ps in run-6; 38.1 ps, 31.0 ps in run-9 | run-2, run-4, run-6, run-9, sign-off |
 | Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4; **35 pins**, 0 in run-6; **16 pins**, 0 in run-7; **1 pin** (355.9 ps against 320 ps), 0 in run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
 | Top outline | at most 100,000 um2 | 94,148 um2 | run-4, run-9, sign-off |
