@@ -10,15 +10,16 @@ block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register 
 The slice is signed off. ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
 limits fixed at RTL freeze, and a rebuild from an empty build folder, from which run-8 went
 on, signed it off again with figures within 2% of run-2's. The top is **not signed off**. Its
-last full sign-off, on run-6, misses setup and slew, and the flat timing of both levels
-misses setup and clock skew (see `Open items`_). Every figure below names the run that made
-it, and figures that rest on the SRAM's typical-only view are estimates (see `SRAM view`_).
-Nothing was run for these notes.
+last sign-off, on run-9, passes 26 checks and leaves setup (-51.6 ps at SS on 10 endpoints)
+and slew (1 pin) open, and the flat timing of both levels misses setup on the same paths
+(see `Open items`_). Every figure below names the run that made it, and figures that rest on
+the SRAM's typical-only view are estimates (see `SRAM view`_). Nothing was run for these
+notes.
 
 Outline
 -------
 
-The die is 681.0 x 138.2 um (trial-1), 94,148 um2 from run-2 to run-7, against the
+The die is 681.0 x 138.2 um, 94,148 um2 from run-2 to run-9, against the
 specification's 100,000 um2. The slices stand at R0, west to east, with 6 um channels between
 them. A south strip of 10 um holds the input registers and the clock trunk, a north strip of
 12 um the output registers and the monitors, and a west block of 20 um the register port,
@@ -64,29 +65,28 @@ builds only below the taps and the clock gates. The top's registers are padded t
 own insertion. The specification allows 600 ps of insertion from the ``clk`` pin and 100 ps
 of skew over all flops and SRAM clock pins, both measured flat.
 
-============================================  =============  =============  ==============
-Figure                                        SS             FF             Run
-============================================  =============  =============  ==============
-Flat insertion from the ``clk`` pin           535.7 ps       not recorded   run-6
-Flat skew over 22,213 sinks                   124.2 ps       83.3 ps        run-6
-Flat insertion, ECO in rounds                 535.8 ps       not recorded   run-7
-Flat skew, ECO in rounds                      77.8 ps        58.7 ps        run-7
-Flat insertion, last run with both corners    516.9 ps       334.9 ps       run-4
-Port skew of ``clk``                          26.3 ps        not recorded   run-6
-``reg_clk`` insertion                         197.6 ps       not recorded   run-2
-============================================  =============  =============  ==============
+===================================  =================  =================  ===============
+Figure                               SS                 FF                 Run
+===================================  =================  =================  ===============
+Flat insertion from the ``clk`` pin  513.3 ps           339.7 ps           run-9
+Flat skew over 22,213 sinks          75.9 ps            73.2 ps            run-9
+Slice clock pins (flat)              278.2 to 287.6 ps  186.6 to 195.9 ps  run-9
+Mean arrival at the port registers   446.7 ps           288.4 ps           run-9, sign-off
+Port skew of ``clk``                 38.1 ps            not recorded       run-9, sign-off
+``reg_clk`` insertion (flat)         163.9 ps           95.1 ps            run-9
+===================================  =================  =================  ===============
 
-Insertion at TT has not been measured.
+The mean arrival at the port registers is 345.3 ps at TT (run-9, sign-off); the flat run does
+not time TT.
 
 Port budgets
 ------------
 
 Budgets count from the mean arrival of the port's clock at the block's own registers, midway
 between early and late, at each corner. The insertion delay therefore does not consume them,
-and the chip must balance the converter's and the downconverter's clocks with that mean. In
-run-7's first ECO round, after its clock trim, the mean at SS was 486.5 ps from the ``clk`` pin
-(top registers 457.5 to 508.1 ps). The mean at FF is not recorded. The SDC states these
-budgets, the same in ``func`` and ``shift``.
+and the chip must balance the converter's and the downconverter's clocks with that mean, which
+sign-off read at 446.7 ps at SS, 345.3 ps at TT and 288.4 ps at FF from the ``clk`` pin on
+run-9's layout. The SDC states these budgets, the same in ``func`` and ``shift``.
 
 ============================================================  ===========  ======  ===
 Ports                                                         Clock        Max     Min
@@ -157,13 +157,13 @@ their own domain with a 4 ns budget.
 Chain    Ends                    Clock          Length
 =======  ======================  =============  ======================================
 0 to 3   ``scan_in[3:0]``,       ``clk``        5,521 or 5,522 flops through the
-         ``scan_out[3:0]``                      slices and the top (run-4)
+         ``scan_out[3:0]``                      slices and the top (run-9)
 4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-4)
          ``scan_out[4]``
 =======  ======================  =============  ======================================
 
 No chain ends on a synchroniser's first stage. The scan shift simulation passed on all five
-chains of run-4's and run-5's netlists.
+chains of run-4's, run-5's and run-9's netlists.
 
 Power
 -----
@@ -188,13 +188,13 @@ top, since the two levels' drops add.
 Level          Share  Drop                              Run
 =============  =====  ================================  ==============
 ``lin_slice``  1%     0.63% (4.4 mV)                    run-2
-``thaw_lin``   2%     1.06% on VDD, 1.38% on VSS        run-6
+``thaw_lin``   2%     1.26% on the worse rail (8.8 mV)  run-9
 =============  =====  ================================  ==============
 
-Both figures are sign-off's, and the two levels add to at most 2.01%. The slice's drop is
+Both figures are sign-off's, and the two levels add to at most 1.89%. The slice's drop is
 judged with ideal supplies on its 21 M6 pin straps per rail, and the top's with each slice's
 current entering at those pins. Each slice draws 54.0 mW (44.2 mW in its eight SRAMs) in
-run-2's sign-off, and the block 446.9 mW in run-6's.
+run-2's sign-off, and the block 446.4 mW in run-9's.
 
 SRAM view
 ---------
@@ -217,34 +217,26 @@ come from a layout that is not signed off.
 Open items
 ----------
 
-These checks of the top fail in its last full sign-off, on run-6, and stand in the pending
-list with run-6's figures:
+These checks of the top fail in its last sign-off, on run-9, and stand in the pending list
+with run-9's figures:
 
-* Setup misses by 25.8 ps at SS on 2 endpoints (``u_window/win_hi[24]`` to
-  ``u_slice_7/coef_wdata[56]``). Hold is met in every mode and corner (+9.2 ps).
-* Slew is over on 35 pins at SS. 21 lie on nets that cross the slice row in the channels on
-  M3 and M5 (worst 529 ps against 320 ps), and 14 are slice inputs behind 85 um segments of
-  the coefficient bus (worst 143.9 ps against 100 ps). Capacitance is met.
-* The flat timing misses setup by 31.1 ps at SS on 2 endpoints and the skew limit at SS
-  (see `Clocks`_). It meets hold in both modes (+7.4 ps at FF) and the insertion limit.
-
-Later runs did not close them. Run-7, the ECO in rounds on run-5's route, brought the flat
-skew inside its limit and slew to 16 pins but setup to -103.7 ps, and was not fully signed
-off. Run-8 routed the crossings on M7, with the channels closed on M3 and M5, and read
--79.9 ps of setup and 32 slew pins once extracted. It was stopped before sign-off. A repeater
-in the middle of a crossing needs rows in the channels, which placement trials have not yet
-made work (Top closure after run-4, section Rows in the channels, judged at placement).
+* Setup misses by 51.6 ps at SS in ``func`` on 10 endpoints. The paths run in one cycle from
+  the west block to slice 7 (``u_window/win_cmd`` to ``coef_level``, ``u_sequencer/active_config``
+  to ``ctl_mu_slope``) or broadcast the monitors' threshold over the north strip. Hold is met in
+  every mode and corner (+10.1 ps).
+* Slew is over on 1 pin at SS and TT (355.9 ps against 320 ps). Capacitance is met.
+* The flat timing misses setup by 53.5 ps at SS on 12 endpoints, the same paths. It meets hold
+  in both modes (+2.9 ps at FF), the insertion limit (513.3 ps at SS) and the skew limit
+  (75.9 ps at SS, 73.2 ps at FF).
 
 Beside these, the following items are open:
 
 * The flow repairs with one set of constraints that holds the hold checks of both modes, since
   the installed OpenROAD stopped with two modes defined. The ECO stage then checks each mode's
   own constraints.
-* Each ECO round routes over the whole top (1 h 18 min on 7 threads in run-7's first round),
-  and its design rule repair weakens the drive into long segments where no cell can stand
-  (run-7's second round took setup from -35.1 to -103.7 ps). Nets that it adds are timed
-  without parasitics until the next round extracts them, and an estimate from placement
-  stopped in the installed OpenROAD.
+* Each ECO round routes over the whole top (1 h 3 min on 14 threads in run-9's first round),
+  and its new nets are timed with the bus's resistance and capacitance per um until the next
+  round extracts them, which read 60 to 80 ps worse in run-9.
 * The flow's own repair at the top's global route is skipped, and the project's own repair
   runs once there instead. The global route reduces M6 by 10% in place of the platform's
   25%, and the detailed route stops after 34 iterations.
@@ -255,10 +247,10 @@ Beside these, the following items are open:
 * Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
   than the specification's (see `SRAM view`_).
 * The feed points come from the assumed bump array, not from a chip bump map.
-* No ``make signoff`` from an empty build folder has ended. It must run without ``-j``, which
-  would reach the flow's own make.
+* No ``make signoff`` from an empty build folder has ended. Run-9's ran with the slice's stages
+  from an earlier build of the same inputs.
 * Sign-off's record holds run-2's top, so any new top layout fails it until a run that
   passes every other check is recorded.
 
-Not yet measured: the insertion and the mean clock arrival at FF and TT on the current
-layouts, the ``reg_clk`` tree since run-2, and the drop at a chip bump map.
+Not yet measured: the mean clock arrival at FF and TT on run-9's layout, the ``reg_clk`` tree
+at the top since run-2, and the drop at a chip bump map.

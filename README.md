@@ -123,7 +123,9 @@ runs/closure.rst with their causes. Beside them:
   checks each mode's own constraints after its repair.
 - The ECO stage keeps the wires of the nets that it does not change, but the router still
   passes over the whole top in each iteration: a round takes about as long as a route of every
-  net (1 h 18 min on 7 threads in run-7's first round).
+  net (1 h 18 min on 7 threads in run-7's first round, 1 h 3 min on 14 threads in run-9's).
+  Each round's estimate of its new nets read 60 to 80 ps better than the next extraction in
+  run-9.
 - Where a net's long segment runs where no cell can stand (over a slice, or in a channel),
   the ECO's design rule repair puts BUFx2 cells beside the driver and weakens the drive into
   that segment: run-7's second round took setup from -35.1 to -103.7 ps that way. The route
@@ -146,11 +148,20 @@ runs/closure.rst with their causes. Beside them:
   the specification states the drop, so both grids are judged at the higher load.
 - No `make signoff` from an empty build folder has ended yet. One started at commit 1e8c2b3
   rebuilt the slice and signed it off again (`SIGNOFF PASS`, 28 checks, figures within 2% of
-  run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW); its top was stopped in detailed routing for
-  the channel setting, and the same build folder went on at commit cef6703 from the top's
-  global route, which that commit changes (run-8). Run-8 was stopped at its ECO stage, with
-  setup and slew missed on the crossings, so the top's sign-off did not run in it. Run `make signoff` without `-j`: a `-j` handed down
-  would reach the flow's own make (a first try stopped in the slice's I/O placement).
+  run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW), and its top was stopped (run-8). Run-9 ran
+  `make signoff` at commit 740284a in a build folder that held that build's slice stages,
+  whose inputs are the same by content, so only the top was built; its ECO stage stopped on a
+  fault of the stage (fixed in e11a079), and the ECO stage, the top's sign-off and the own
+  checks were then run again from the routed database. Run `make signoff` without `-j`: a
+  `-j` handed down would reach the flow's own make (a first try stopped in the slice's I/O
+  placement).
+- With the west block's region, the register tree's west tap came out of the clock tree step
+  54 to 70 ps before the top registers' mean (run-9), and only the ECO's clock trim brought it
+  in; the tree's own balance does not yet count the region's registers.
+- The slice's Liberty view gives clock tree paths of 171.3 and 212.6 ps at SS, under the routed
+  slice's own latencies (188 to 252 ps), and an `out_valid` arc of about 340 ps against the
+  slice's own 395 ps (read in run-6's views with `make slice-budgets-routed`), so the top's
+  sign-off on the view and the flat run can differ on paths at the slice pins.
 - Sign-off's `record` compares a run's figures with runs/signoff.csv, which holds run-2's top;
   any new top layout fails it until its figures are recorded (`--record`) from a run that
   passes every other check.
