@@ -158,7 +158,7 @@ Chain    Ends                    Clock          Length
 =======  ======================  =============  ======================================
 0 to 3   ``scan_in[3:0]``,       ``clk``        5,521 or 5,522 flops through the
          ``scan_out[3:0]``                      slices and the top (run-9)
-4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-4)
+4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-9)
          ``scan_out[4]``
 =======  ======================  =============  ======================================
 
