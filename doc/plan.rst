@@ -541,6 +541,32 @@ budgets, its figures count from the clock at the slice's reference register, whi
 slice insertion after the clock at the slice's ``clk`` pin. The window's staged word is taken
 over the two cycles that the top allows it.
 
+On run-9's routed top (reference register 234.3 ps after the slice's ``clk`` pin at SS):
+
+=====================  ==============  ===========  ===========  ===========================
+Group                  Measured (ps)   Budget (ps)  Margin (ps)  Worst pin
+=====================  ==============  ===========  ===========  ===========================
+``code_*`` in          346.2           500          +153.8       ``u_slice_0/code_b[4]``
+``rst_n`` in           216.3           300          +83.7        ``u_slice_7/rst_n``
+``ctl_*`` in           781.9           700          -81.9        ``u_slice_7/ctl_mu_slope[1]``
+``coef_*`` in          836.8           700          -136.8       ``u_slice_7/coef_level[6]``
+``coef_wdata`` in      138.0           700          +562.0       ``u_slice_7/coef_wdata[29]``
+``scan_en`` in         692.2           800          +107.8       ``u_slice_7/scan_en``
+``scan_in``            447.2           500          +52.8        ``u_slice_0/scan_in[2]``
+``out_sample``, valid  372.5           200          -172.5       ``u_slice_7/out_valid``
+``out_error``          852.0           800          -52.0        ``u_slice_7/out_error[14]``
+``out_window``         315.0           300          -15.0        ``u_slice_7/out_window``
+``coef_rdata``         856.9           600          -256.9       ``u_slice_7/coef_rdata[59]``
+``scan_out``           355.2           400          +44.8        ``u_slice_2/scan_out[0]``
+=====================  ==============  ===========  ===========  ===========================
+
+Six groups take more than their budget on run-9's top. Sign-off times the top against the
+slice's own arcs, so a group over its budget uses the slack that the slice left behind its
+pins, and only the ``ctl_*`` and ``coef_*`` inputs of slice 7 then miss (setup -51.6 ps). The
+read data now runs to the staging registers in the west block; the paths of the other groups
+over their budget were not read one by one. The budgets are left as they are; a slice
+built again would need them widened to these figures, or the top's paths shortened.
+
 Power
 -----
 
