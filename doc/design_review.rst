@@ -5,7 +5,8 @@ The plan was reviewed twice before the RTL was written, by reviewers who had onl
 requirements and the plan and who worked concrete cases through it. Every finding below was
 checked against the plan, and the specification was changed where it held. The last column
 names the test or run that covers each finding. Bench runs are named by their ``+test=``
-argument.
+argument; all of them passed in run-9's sign-off of the top (the ``bench``, ``gatesim``,
+``coverage`` and ``mutants`` checks), and in run-2's of the slice.
 
 First review
 ------------
@@ -162,3 +163,32 @@ Second review
        together only while stopped or after a block's update. A stop lets the running block
        finish, and STATUS reports it only after that update.
      - bench ``retune``
+
+Found in closure
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the coefficient window in the west block, as the plan places it, its read select
+       goes out to the read multiplexer along the north strip and its result comes back,
+       1,300 um in one cycle (-187.2 ps at placement).
+     - medium
+     - The read select and the staged word are two-cycle paths by the window's own
+       sequence, and the functional SDC times them so.
+     - ``make window-proof`` (k-induction, and two mutants that must fail); run-9 sign-off
+   * - C2
+     - The west block's one-cycle paths to slice 7 (``coef_level``, ``coef_lane``,
+       ``coef_write``, ``ctl_mu_*``) and the threshold broadcast to the monitors miss setup by
+       up to 51.6 ps once routed and extracted.
+     - medium
+     - Open: see the pending list and the run record of run-9.
+     - run-9 sign-off and flat timing
+
