@@ -211,8 +211,46 @@ Hand-off views
 --------------
 
 ``make views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
-levels with their checksums. No run record shows them built, and any top views today would
-come from a layout that is not signed off.
+levels into ``build/views``, with their checksums in ``SHA256SUMS``. The views of run-9's
+layouts (its ECO stage at commit e11a079; the top is not signed off):
+
+=================================  ============
+File                               Size (bytes)
+=================================  ============
+``lin_slice/lin_slice.flow.sdc``   658
+``lin_slice/lin_slice.func.sdc``   3,928
+``lin_slice/lin_slice.gds``        28,766,344
+``lin_slice/lin_slice.lef``        43,728
+``lin_slice/lin_slice.shift.sdc``  4,071
+``lin_slice/lin_slice.spef``       27,374,513
+``lin_slice/lin_slice.v``          4,965,549
+``lin_slice/lin_slice_FF.lib``     220,528
+``lin_slice/lin_slice_SS.lib``     221,087
+``lin_slice/lin_slice_TT.lib``     220,653
+``thaw_lin/thaw_lin.flow.sdc``     1,255
+``thaw_lin/thaw_lin.func.sdc``     5,544
+``thaw_lin/thaw_lin.gds``          84,635,436
+``thaw_lin/thaw_lin.lef``          4,284,618
+``thaw_lin/thaw_lin.shift.sdc``    4,130
+``thaw_lin/thaw_lin.spef``         52,294,194
+``thaw_lin/thaw_lin.v``            6,765,396
+``thaw_lin/thaw_lin_FF.lib``       540,279
+``thaw_lin/thaw_lin_SS.lib``       541,279
+``thaw_lin/thaw_lin_TT.lib``       540,544
+=================================  ============
+
+Each was read back once by hand, not by a committed check:
+
+* Both LEFs in a fresh OpenROAD session after the platform's technology, cell and SRAM LEFs:
+  ``lin_slice`` 76.896 x 113.94 um with 267 pins, ``thaw_lin`` 681.048 x 138.24 um with 710
+  pins.
+* The top's three Liberty views in a fresh OpenSTA session: one cell ``thaw_lin`` in each,
+  with 716 pins. The difference from the LEF's 710 pins was not looked into.
+* Both GDS files in KLayout: each has its level as its only top cell, with a bounding box
+  equal to its LEF's outline.
+
+The SPEF is the flow's own extraction (``6_final.spef``), one file for both corners, and not
+sign-off's per-corner parasitics.
 
 Open items
 ----------
