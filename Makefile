@@ -149,7 +149,7 @@ thaw_lin: thaw_lin-final
 # CHECKS
 # CI holds the globally placed slice to its constraints, macros and supplies, and the legalised
 # slice to its floorplan and scan targets.
-.PHONY: ci-place check-floorplan images images-final slice-budgets slice-budgets-routed
+.PHONY: ci-place check-floorplan images images-final image-west slice-budgets slice-budgets-routed
 ci-place: lin_slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=scripts/ci_place_checks.tcl RUN_LOG_NAME_STEM=ci_place_checks \
 	  STAGE_ODB=3_3_place_gp.odb
@@ -191,6 +191,13 @@ images-final: thaw_lin-final
 	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
 	convert build/lin_slice_final_full.png -resize 70% -colors 64 build/lin_slice_final.png
 	convert build/thaw_lin_final_full.png -colors 64 build/thaw_lin_final.png
+
+# The west block and its neighbours, placed cells only (the viewer's display controls need -gui)
+image-west: thaw_lin-final
+	IMAGE_ODB=$(TOP)/6_final.odb IMAGE_AREA="0 0 130 138.24" IMAGE_RESOLUTION=0.16 \
+	  IMAGE_PNG=build/thaw_lin_west_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads 4 -gui flow/image.tcl
+	convert build/thaw_lin_west_full.png -colors 16 build/thaw_lin_west.png
 
 .PHONY: clean-flow
 clean-flow:

@@ -671,6 +671,10 @@ checks and leaves two open and one failed:
 * ``record``: runs/signoff.csv still holds run-2's top. Run-9 is not recorded, since it does
   not pass every other check.
 
+``runs/images/thaw_lin_run9_west.png`` (``make image-west``) shows run-9's west block and slice 0
+with their placed cells: the west block's cells gather in its northern half, beside the read
+multiplexer's end of the north strip.
+
 Beside them: clocks (port skew 38.1 ps, clock slew 31.0 ps, mean arrival at the port registers
 446.7 ps at SS), routing (0 router markers), LVS, the deck (0 judged
 markers in 194 of 966 windows), IR drop (1.26%, 8.8 mV), power (446.4 mW), equivalence, gate

@@ -105,7 +105,7 @@ line `N passed, N failed`.
 | `make window-proof`, `make window-proof-negative` | the proof of the coefficient window's two-cycle paths, which the functional SDC relaxes, and the same proof on two mutants, which must fail |
 | `make check-selftest`, `make flat-selftest`, `make scan-shift-negative` | each own check on bad inputs, which must fail |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views` |
-| `make images`, `make images-final` | pictures of the placed and routed levels |
+| `make images`, `make images-final`, `make image-west` | pictures of the placed and routed levels, and a close-up of the top's west block with its placed cells |
 | `make slice-budgets` | the top's paths at the slice pins, from which the slice's budgets come |
 | `make slice-budgets-routed` | the same paths on the routed top, with each group's margin against its budget (`build/flow/reports/asap7/thaw_lin/base/slice_budgets_routed.rpt`) |
 | `make bump-sources` | the top's supply feed points under the assumed bumps (`signoff/thaw_lin.power.toml`), written from the routed grid; `make signoff` runs it first. The committed file is from run-4's routed grid |
