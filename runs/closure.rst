@@ -719,3 +719,21 @@ What stays open, and the next tries, each at its cause:
 * The crossings of the slice row that remain (150 nets) are off the failing paths. The one slew
   miss is a repair buffer's input in ``u_window`` (``wire12739/A``), whose net was not read.
 
+The deck on three draws
+-----------------------
+
+The deck passes on run-9's GDS in sign-off's own draw and in two further draws
+(``signoff run signoff/thaw_lin.toml --only drc --seed 2`` and ``--seed 3``), each on 194
+windows with no judged marker (319,582, 319,758 and 319,366 markers in the 19 rules that stock
+blocks break too). ``scripts/deck_windows.py`` places the three draws' windows on the die's
+69 x 14 grid::
+
+    all draws: 316 of 966 grid cells
+      row 0: 61 of 69
+      row 1: 26 of 69
+      row 12: 61 of 69
+      row 13: 61 of 69
+
+Rows 0, 12 and 13 are the south and north strips' edges, and rows 2 to 11, over the slices,
+took 8 to 14 windows each. The other 650 windows were not run.
+

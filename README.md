@@ -55,7 +55,7 @@ needs a reason from a report, a review finding or a failing test.
 | Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4; **35 pins**, 0 in run-6; **16 pins**, 0 in run-7; **1 pin** (355.9 ps against 320 ps), 0 in run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
 | Top outline | at most 100,000 um2 | 94,148 um2 | run-4, run-9, sign-off |
 | Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4; 1.38% (VSS), 1.06% (VDD) in run-6; 1.26% (worst rail, 8.8 mV) in run-9 (estimate: SRAMs at their typical view's figure) | run-2, run-4, run-6, run-9, sign-off |
-| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4, run-6 and run-9; LVS clean in run-4, run-6, run-7, run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
+| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4 and run-6, and in three draws of 194 windows (316 of 966 in all) in run-9; LVS clean in run-4, run-6, run-7, run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
 | Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4; 18.1%, 3.69% in run-9 | run-2, run-4, run-9, `check-layout-top` |
 | Scan shift, slice and top | every chain | PASS (4 x 598; 5,521 or 5,522 and 87) | run-2, run-4 and run-9 (top), `scan-shift-*` |
 | Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
