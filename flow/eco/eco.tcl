@@ -99,7 +99,11 @@ proc eco_constraints {sdc} {
 # reset synchroniser (426.8 ps), each on a west-tap leaf behind seven pads, set the flat skew
 # at 124.2 ps against a top register mean near 485 ps. A register leaf whose extracted mean
 # arrival at the slow corner lies more than ECO_CLOCK_EARLY ps before the mean of all of the
-# top's registers gets pads ahead of its leaf buffer, to that mean.
+# top's registers gets pads ahead of its leaf buffer, until it lies no more than ECO_CLOCK_EARLY
+# ps before that mean. Padding further would not narrow the spread, which leaves inside that
+# margin already set, and would only delay the leaf's launches: in run-9, round 1 padded the
+# window's command leaves (61 to 64 ps early) with four pads each, to the mean, and the window's
+# command then missed setup into slice 7 by 51.6 ps, 73 ps of it in those pads.
 proc eco_arrival {pin} {
   set slow [lindex $::env(CORNERS) 0]
   set latest ""
@@ -154,7 +158,8 @@ proc eco_clock_plan {} {
     set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set early [expr {$mean - $leaf_mean}]
     if {$early <= $::env(ECO_CLOCK_EARLY)} continue
-    lappend plan [list $leaf [llength $times] $leaf_mean $early [expr {round($early / $pad_delay)}]]
+    set pads [expr {int(ceil(($early - $::env(ECO_CLOCK_EARLY)) / $pad_delay))}]
+    lappend plan [list $leaf [llength $times] $leaf_mean $early $pads]
   }
   return [list $plan [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all]]
 }
@@ -179,6 +184,162 @@ proc eco_clock_trim {channel plan} {
   lassign [eco_clock_plan] left low mean high
   puts $channel [format "clock trim: %d pads; top registers now %.1f to %.1f ps at SS (mean %.1f),\
     %d leaves still early" $added $low $high $mean [llength $left]]
+  flush $channel
+}
+
+# CAPTURE SKEW
+# A register leaf whose flops miss setup at their inputs is padded, when the paths that those
+# flops launch and the hold checks at their inputs can give up the pads' delay, and when the
+# leaf stays before the latest of the top's registers (so the spread does not grow). Only
+# leaves that drive nothing but flops are taken. In run-9 the threshold register's broadcast
+# reached the monitors' converged flags 23.9 ps late at SS, on leaves 67 ps before the
+# threshold's own. A pad is counted at 17.4 ps for what it gains (the tree's balance's figure)
+# and at the most that run-9's sign-off showed for what it costs: 19.7 ps at SS and 11.2 ps at
+# FF, taken as 20 ps and 12 ps. The margins are the repair's.
+set eco_pad_cost {slow 20.0 fast 12.0}
+
+# Worst slack in ps over pins, from the property that the timer keeps (worst of all corners).
+proc eco_pin_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack]} {
+      error "ECO: no $property at [get_full_name $pin]"
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "ECO: no pin for $property"
+  }
+  return $worst
+}
+
+# Worst hold slack in ps over pins at one corner; pins that no hold check reaches are skipped.
+proc eco_hold_slack {pins corner} {
+  set worst ""
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator rise min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) } [$path tag] -> tag_corner] || $tag_corner ne $corner} continue
+        set slack [expr {[$path slack] * 1e12}]
+        if {$slack < 1e6 && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      $paths finish
+      set paths [$vertex path_iterator fall min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) } [$path tag] -> tag_corner] || $tag_corner ne $corner} continue
+        set slack [expr {[$path slack] * 1e12}]
+        if {$slack < 1e6 && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      $paths finish
+    }
+  }
+  return $worst
+}
+
+proc eco_capture_skew {channel} {
+  set pad_delay 17.4
+  set max_pads 3
+  sta::worst_slack_cmd max
+  set leaves [eco_clock_leaves]
+  set high ""
+  dict for {leaf times} $leaves {
+    foreach time $times {
+      if {$high eq "" || $time > $high} {
+        set high $time
+      }
+    }
+  }
+  set added 0
+  dict for {leaf times} $leaves {
+    set net [get_nets -of_objects [get_pins $leaf/Y]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] != [llength $times]} continue
+    set data {}
+    set outputs {}
+    foreach load $loads {
+      set cell [get_cells -of_objects $load]
+      foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_full_name $pin] ne [get_full_name $load]} {
+          lappend data $pin
+        }
+      }
+      lappend outputs {*}[get_pins -of_objects $cell -filter "direction==output"]
+    }
+    set capture [eco_pin_slack $data slack_max]
+    if {$capture >= 0} continue
+    set launch [eco_pin_slack $outputs slack_max]
+    set latest [tcl::mathfunc::max {*}$times]
+    set slow_cost [dict get $::eco_pad_cost slow]
+    set need [expr {int(ceil(-$capture / $pad_delay))}]
+    set room_launch [expr {int(floor(($launch - $::env(ECO_SETUP_MARGIN)) / $slow_cost))}]
+    set room_spread [expr {int(floor(($high - $latest) / $slow_cost))}]
+    set count [tcl::mathfunc::min $need $room_launch $room_spread $max_pads]
+    # Hold: each input's hold slack at each corner, less the pads' cost there, is kept at the
+    # margin, or else the hold repair must add the shortfall to that input's path. The repair
+    # may, if the input's setup slack, plus the pads' gain, covers twice the shortfall (a
+    # delay added for hold at FF costs nearly twice as much at SS).
+    set slacks {}
+    foreach pin $data {
+      set setup [eco_pin_slack [list $pin] slack_max]
+      foreach corner $::env(CORNERS) {
+        set hold [eco_hold_slack [list $pin] $corner]
+        if {$hold ne ""} {
+          lappend slacks [list $setup $corner $hold]
+        }
+      }
+    }
+    set worst_hold {}
+    foreach entry $slacks {
+      lassign $entry setup corner hold
+      if {![dict exists $worst_hold $corner] || $hold < [dict get $worst_hold $corner]} {
+        dict set worst_hold $corner $hold
+      }
+    }
+    for {} {$count > 0} {incr count -1} {
+      set fits 1
+      foreach entry $slacks {
+        lassign $entry setup corner hold
+        set short [expr {$::env(ECO_HOLD_MARGIN) + $count * [dict get $::eco_pad_cost $corner] - $hold}]
+        if {$short > 0 &&
+            $setup + $count * $pad_delay - 2 * $short < $::env(ECO_SETUP_MARGIN)} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} break
+    }
+    set holds {}
+    dict for {corner hold} $worst_hold {
+      lappend holds [format "%s %.1f" $corner $hold]
+    }
+    set line [format "  capture leaf %s: %d sinks, setup in %.1f ps, out %.1f ps, hold in %s ps,\
+      latest %.1f ps" $leaf [llength $times] $capture $launch [join $holds ", "] $latest]
+    if {$count <= 0} {
+      puts $channel "$line; not padded"
+      continue
+    }
+    set box [[sta::sta_to_db_inst [get_cells $leaf]] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $leaf/A] \
+        -location $location -buffer_name eco_skewpad -net_name eco_skewpad_net
+    }
+    incr added $count
+    puts $channel "$line; $count pads"
+  }
+  puts $channel "capture skew: $added pads"
   flush $channel
 }
 
@@ -255,6 +416,7 @@ foreach inst [$block getInsts] {
 apply {{} {source $::env(ECO_ROUTE_LAYERS_TCL)}}
 global_route -start_incremental
 eco_clock_trim $channel $clock_plan
+eco_capture_skew $channel
 
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
