@@ -265,6 +265,16 @@ views: thaw_lin-final lin_slice-abstract
 	cd $(VIEWS) && for level in lin_slice thaw_lin; do \
 	  for file in $$level/6_final.*; do mv $$file $$level/$$level.$${file##*.}; done; done
 	cd $(VIEWS) && sha256sum */* > SHA256SUMS
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+
+# Each level's pins agree across its LEF, Liberty views and netlist, and the files match
+# SHA256SUMS; views-negative feeds the check faulty copies, each of which must fail.
+.PHONY: views-check views-negative
+views-check:
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+
+views-negative:
+	bash tests/checks/views_negative.sh $(VIEWS)
 
 # OWN CHECKS
 # What sign-off does not measure: cell mix, hold buffers, utilisation and the M6 bundles of
