@@ -239,13 +239,31 @@ File                               Size (bytes)
 ``thaw_lin/thaw_lin_TT.lib``       540,544
 =================================  ============
 
-Each was read back once by hand, not by a committed check:
+``make views`` ends with ``scripts/check_views.py`` (also ``make views-check``), which reads
+each level's LEF, its three Liberty views and its netlist, and fails unless the LEF's signal
+pins, every Liberty view's pins (buses expanded) and the netlist's ports are the same names
+with the same directions, the LEF has VDD and VSS as supply pins, no Liberty view declares
+those supplies as signal pins, and every file matches ``SHA256SUMS``. ``make views-negative``
+feeds it faulty copies of the top's views, each of which fails. It does not judge timing,
+geometry or the GDS. On run-9's views:
 
-* Both LEFs in a fresh OpenROAD session after the platform's technology, cell and SRAM LEFs:
-  ``lin_slice`` 76.896 x 113.94 um with 267 pins, ``thaw_lin`` 681.048 x 138.24 um with 710
-  pins.
-* The top's three Liberty views in a fresh OpenSTA session: one cell ``thaw_lin`` in each,
-  with 716 pins. The difference from the LEF's 710 pins was not looked into.
+* ``thaw_lin`` passes: 681.048 x 138.24 um, 708 signal pins in the LEF, in each Liberty view
+  and in the netlist, with VDD and VSS in the LEF. (The LEF's 710 pins are those 708 and the two
+  supplies; a count of 716 in the Liberty view, noted earlier, took its 8 bus groups for pins.)
+* ``lin_slice`` fails: 76.896 x 113.94 um and 265 signal pins agree across the LEF, the
+  Liberty views and the netlist, but each Liberty view declares VDD and VSS as signal input
+  pins (``pin("VDD")``, direction input), which a timing tool reads as two unconnected
+  inputs a slice instance. OpenROAD's ``write_timing_model`` writes the slice's supply ports
+  so in the abstract stage; the top's views, written by the same command, carry no supply pins.
+  The fix, ``pg_pin`` groups with a ``voltage_map`` or no supply pins at all, changes the view
+  that the top's flow and sign-off read, and so waits for the next build from an empty folder.
+  It is open.
+
+Read back once by hand, not by a committed check:
+
+* Both LEFs in a fresh OpenROAD session after the platform's technology, cell and SRAM LEFs
+  (``lin_slice`` with 267 pins, ``thaw_lin`` with 710, supplies included).
+* The top's three Liberty views in a fresh OpenSTA session: one cell ``thaw_lin`` in each.
 * Both GDS files in KLayout: each has its level as its only top cell, with a bounding box
   equal to its LEF's outline.
 

@@ -104,7 +104,8 @@ line `N passed, N failed`.
 | `make own-checks` | the project's own checks of the routed levels: layout figures, four-state reset simulation, the window proof, scan shift at both levels, flat timing with the clock report |
 | `make window-proof`, `make window-proof-negative` | the proof of the coefficient window's two-cycle paths, which the functional SDC relaxes, and the same proof on two mutants, which must fail |
 | `make check-selftest`, `make flat-selftest`, `make scan-shift-negative` | each own check on bad inputs, which must fail |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views` |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views`, then `make views-check` on them |
+| `make views-check`, `make views-negative` | each level's pins agree across its LEF, Liberty views and netlist, and every file matches `SHA256SUMS`; the same check on faulty copies, which must fail |
 | `make images`, `make images-final`, `make image-west` | pictures of the placed and routed levels, and a close-up of the top's west block with its placed cells |
 | `make slice-budgets` | the top's paths at the slice pins, from which the slice's budgets come |
 | `make slice-budgets-routed` | the same paths on the routed top, with each group's margin against its budget (`build/flow/reports/asap7/thaw_lin/base/slice_budgets_routed.rpt`) |
@@ -162,6 +163,10 @@ runs/closure.rst with their causes. Beside them:
   slice's own latencies (188 to 252 ps), and an `out_valid` arc of about 340 ps against the
   slice's own 395 ps (read in run-6's views with `make slice-budgets-routed`), so the top's
   sign-off on the view and the flat run can differ on paths at the slice pins.
+- The slice's Liberty views declare VDD and VSS as signal input pins, as the abstract stage's
+  `write_timing_model` writes them; `make views-check` fails on them (run-9's views). The fix
+  changes the view that the top's flow and sign-off read and waits for the next build from an
+  empty folder (doc/integration.rst, Hand-off views).
 - Sign-off's `record` compares a run's figures with runs/signoff.csv, which holds run-2's top;
   any new top layout fails it until its figures are recorded (`--record`) from a run that
   passes every other check.
