@@ -149,7 +149,7 @@ thaw_lin: thaw_lin-final
 # CHECKS
 # CI holds the globally placed slice to its constraints, macros and supplies, and the legalised
 # slice to its floorplan and scan targets.
-.PHONY: ci-place check-floorplan images images-final image-west slice-budgets slice-budgets-routed
+.PHONY: ci-place check-floorplan images images-final images-reports image-west slice-budgets slice-budgets-routed
 ci-place: lin_slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=scripts/ci_place_checks.tcl RUN_LOG_NAME_STEM=ci_place_checks \
 	  STAGE_ODB=3_3_place_gp.odb
@@ -191,6 +191,25 @@ images-final: thaw_lin-final
 	  $(OPENROAD) -exit -no_init -threads 4 flow/image.tcl
 	convert build/lin_slice_final_full.png -resize 70% -colors 64 build/lin_slice_final.png
 	convert build/thaw_lin_final_full.png -colors 64 build/thaw_lin_final.png
+
+# The flow's own pictures of the finished top (written by its final report), reduced for the
+# run records: the routing congestion map and the clock nets over the whole die, and the
+# south strip (clock nets, with the trunk) and north strip (placed cells) in close-up, each
+# strip cut into its west and east halves, one above the other. The crops are in pixels of
+# the flow's 5020 x 1099 pictures of the 681 x 138 um die.
+REPORT_IMAGES = build/flow/reports/asap7/thaw_lin/base
+images-reports:
+	for name in final_congestion final_clocks final_placement; do \
+	  identify -format '%w %h\n' $(REPORT_IMAGES)/$$name.webp.png | grep -qx '5020 1099' || \
+	    { echo "$$name.webp.png is missing or not 5020 x 1099 pixels"; exit 1; }; done
+	convert $(REPORT_IMAGES)/final_congestion.webp.png -resize 2510x -colors 64 build/thaw_lin_congestion.png
+	convert $(REPORT_IMAGES)/final_clocks.webp.png -resize 2510x -colors 64 build/thaw_lin_clocks.png
+	convert $(REPORT_IMAGES)/final_clocks.webp.png \
+	  \( -clone 0 -crop 2520x200+0+899 \) \( -clone 0 -crop 2520x200+2500+899 \) -delete 0 \
+	  +repage -append -colors 64 build/thaw_lin_south.png
+	convert $(REPORT_IMAGES)/final_placement.webp.png \
+	  \( -clone 0 -crop 2520x200+0+0 \) \( -clone 0 -crop 2520x200+2500+0 \) -delete 0 \
+	  +repage -append -colors 64 build/thaw_lin_north.png
 
 # The west block and its neighbours, placed cells only (the viewer's display controls need -gui)
 image-west: thaw_lin-final
