@@ -125,12 +125,17 @@ $(eval $(call flow_stage,thaw_lin,route,grt,flow/thaw_lin/detail_route.mk,$(TOP)
 include flow/thaw_lin/eco.mk
 TOP_REPORTS = $(BUILD)/reports/asap7/thaw_lin/base
 TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl $(TOP_ECO_SETTINGS)
-# $(1) round, $(2) database in, $(3) database out
+# $(1) round, $(2) database in, $(3) database out. A repair whose session stops (run-10's second
+# round: DRT-1231 in its detailed route) is taken once more with one site of padding around
+# the new cells in legalisation, with its own log and report (eco$(1)_repair_padded.rpt).
+top_eco_repair = $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco$(1)_repair$(4) ECO_STEP=repair ECO_ODB=$(2) \
+    ECO_SPEF=eco$(1).spef ECO_SDC=$(abspath constraints/thaw_lin.flow.sdc) ECO_OUT=$(3) \
+    ECO_REPORT=$(abspath $(TOP_REPORTS))/eco$(1)_repair$(4).rpt
 top_eco_round = $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco$(1)_extract ECO_STEP=extract ECO_ODB=$(2) \
     ECO_SPEF=eco$(1).spef ECO_REPORT=$(abspath $(TOP_REPORTS))/eco$(1)_extract.rpt && \
-  $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco$(1)_repair ECO_STEP=repair ECO_ODB=$(2) ECO_SPEF=eco$(1).spef \
-    ECO_SDC=$(abspath constraints/thaw_lin.flow.sdc) ECO_OUT=$(3) \
-    ECO_REPORT=$(abspath $(TOP_REPORTS))/eco$(1)_repair.rpt
+  { $(call top_eco_repair,$(1),$(2),$(3),) || \
+    { echo "ECO round $(1): the repair stopped; taken again with padding"; \
+      $(call top_eco_repair,$(1),$(2),$(3),_padded) ECO_PADDING=1; }; }
 TOP_ECO_ROUNDS = $(call top_eco_round,1,5_3_fillcell.odb,5_4_eco1.odb) && \
   $(call top_eco_round,2,5_4_eco1.odb,5_route.odb)
 $(eval $(call flow_stage,thaw_lin,eco,route,flow/eco/eco.tcl flow/thaw_lin/eco.mk \
@@ -245,8 +250,10 @@ check:
 # stage's steps side by side (a first try stopped in the slice's I/O placement, ORD-0007).
 # The top's sign-off reads the slice's verdict from build/signoff/lin_slice. The top's feed
 # points are written again from its routed grid first. Every step runs, and the target fails
-# if any of them failed. The flat run then reads both levels' sign-off netlists and
-# extracted parasitics.
+# if any of them failed, except that a failed top flow stops the target once the slice's
+# sign-off has ended: the steps after it depend on the top's layout and would run the failed
+# stage again (run-10, run as the same steps, started its failed ECO stage a second time so).
+# The flat run then reads both levels' sign-off netlists and extracted parasitics.
 .PHONY: signoff signoff-slice own-checks views
 SLICE_SIGNOFF_STATUS = build/signoff/lin_slice.status
 signoff-slice: lin_slice-final
@@ -255,12 +262,15 @@ signoff-slice: lin_slice-final
 
 signoff:
 	rm -f $(SLICE_SIGNOFF_STATUS)
-	status=0; \
+	status=0; top=0; \
 	$(MAKE) --no-print-directory lin_slice-final || status=1; \
 	$(MAKE) --no-print-directory signoff-slice > build/signoff_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) --no-print-directory thaw_lin-final || status=1; \
+	$(MAKE) --no-print-directory thaw_lin-final || { status=1; top=1; }; \
 	wait $$slice; cat build/signoff_slice.log; \
 	test "$$(cat $(SLICE_SIGNOFF_STATUS) 2>/dev/null)" = 0 || status=1; \
+	if [ $$top -ne 0 ]; then \
+	  echo "signoff: the top's flow failed; its sign-off and the own checks are not run"; \
+	  exit 1; fi; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	signoff run signoff/thaw_lin.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks FLAT_SLICE=build/signoff/lin_slice \

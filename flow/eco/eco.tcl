@@ -430,7 +430,17 @@ repair_timing_helper -hold -max_buffer_percent 5
 set_dont_use $delay_cells
 eco_write $channel "after the repair (new nets without parasitics)" [eco_figures]
 
+# ECO_PADDING (sites, 0 unless set) keeps the new and resized cells that many sites from
+# their neighbours in legalisation. The flow's make sets it only to take a round again whose
+# detailed route stopped: run-10's second round stopped in its third iteration with DRT-1231
+# (a standing monitor flop's SI pin without an access point, beside a new hold buffer), and a
+# second legalisation puts the new cells elsewhere.
+set padding 0
+if {[info exists ::env(ECO_PADDING)] && $::env(ECO_PADDING) ne ""} {
+  set padding $::env(ECO_PADDING)
+}
 set unchanged {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] &&
@@ -439,7 +449,15 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }
+  } else {
+    lappend changed $inst
   }
+}
+if {$padding > 0 && [llength $changed]} {
+  foreach inst $changed {
+    dpl::set_padding_inst $inst $padding $padding
+  }
+  puts $channel "legalisation: $padding sites of padding on [llength $changed] new or resized cells"
 }
 detailed_placement
 foreach inst $unchanged {
