@@ -119,6 +119,31 @@ puts -nonewline $channel [join $kept "\n"]
 close $channel
 puts "Abstract: input slew limit of $view_input_slew ps on $limited pin and bus groups of $view"
 
+# SUPPLIES
+# write_timing_model writes the slice's VDD and VSS ports as signal input pins, which a timing
+# tool would read as two unconnected inputs on every slice instance. They become supply pins
+# (pg_pin) with the library's voltage map at the corner's nominal voltage.
+set channel [open $view r]
+set text [read $channel]
+close $channel
+if {![regexp {\n(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> indent voltage]} {
+  error "abstract: no nom_voltage in $view"
+}
+set supplies 0
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set pattern "\n(\\s*)pin\\(\"$net\"\\)\\s*\\{\[^\{\}\]*\\}"
+  if {[regsub $pattern $text "\n\\1pg_pin(\"$net\") \{\n\\1  voltage_name : $net;\n\\1  pg_type : $type;\n\\1\}" text] != 1} {
+    error "abstract: $view has no signal pin $net to turn into a supply pin"
+  }
+  incr supplies
+}
+regsub {\n(\s*)nom_voltage\s*:\s*[0-9.]+\s*;} $text \
+  "&\n\\1voltage_map(VDD, $voltage);\n\\1voltage_map(VSS, 0.0);" text
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "Abstract: VDD and VSS written as supply pins of $view at $voltage V"
+
 # LEF
 # Every layer that the slice uses is blocked over the whole slice, except the M6 bundles that
 # it keeps free for the top's wires. It is written once, with the slow view.
