@@ -189,6 +189,10 @@ Found in closure
        ``coef_write``, ``ctl_mu_*``) and the threshold broadcast to the monitors miss setup by
        up to 51.6 ps once routed and extracted.
      - medium
-     - Open: see the pending list and the run record of run-9.
-     - run-9 sign-off and flat timing
+     - The step sizes (``ctl_mu_*``) pass one register stage at the top, outside the west
+       block's region, and each monitor compares with its own copy of MON_THRESHOLD, taken
+       when MON_RESULT is latched (the specification's Convergence monitors section). The
+       window's ``coef_level``, ``coef_lane`` and ``coef_write`` stay one-cycle paths. Not yet
+       built: run-9 and run-10 were built from the RTL before these stages.
+     - the bench and the own checks on the RTL; run-9 sign-off and flat timing for the misses
 

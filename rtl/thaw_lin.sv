@@ -41,7 +41,9 @@ module thaw_lin #(
   logic [31:0]         threshold;
   logic                ctl_window;
   logic                ctl_update;
-  logic [4:0]          ctl_mu_offset;
+  logic [4:0]          seq_mu_offset;  // the sequencer's active step sizes
+  logic [4:0]          seq_mu_slope;
+  logic [4:0]          ctl_mu_offset;  // the same, one edge later, to the slices
   logic [4:0]          ctl_mu_slope;
 
   // Register port
@@ -455,9 +457,25 @@ module thaw_lin #(
     .core_ready     (core_ready),
     .ctl_window     (ctl_window),
     .ctl_update     (ctl_update),
-    .ctl_mu_offset  (ctl_mu_offset),
-    .ctl_mu_slope   (ctl_mu_slope)
+    .ctl_mu_offset  (seq_mu_offset),
+    .ctl_mu_slope   (seq_mu_slope)
   );
+
+  // STEP SIZE STAGE
+  // The step sizes reach the slices through one register stage outside the sequencer, which
+  // the west block's region does not hold, so that the placer can put it between the west
+  // block and the slices and neither half of the way runs the die's length in one cycle: in
+  // run-9's sign-off the sequencer's active_config reached slice 7's ctl_mu_slope through 16
+  // buffers along the south strip and missed setup by 21.2 ps (34.9 ps after run-10's first
+  // ECO round). The slices' rule that ctl_mu_* change only while no accepted sample lies
+  // between the error stage and its accumulator write still holds one edge later: the active
+  // set changes only on a start or write while stopped, or at UPDATE_TAKE, and after either
+  // ctl_window rises no earlier than twelve edges later (PREPARE_START + 1, or the update's
+  // last ten edges and PREPARE_CHAIN + 1).
+  always_ff @(posedge clk) begin
+    ctl_mu_offset <= seq_mu_offset;
+    ctl_mu_slope <= seq_mu_slope;
+  end
 
   // COEFFICIENT WINDOW
   coef_window #(.ACC_WIDTH(ACC_WIDTH)) u_window (
