@@ -255,9 +255,11 @@ geometry or the GDS. On run-9's views:
   pins (``pin("VDD")``, direction input), which a timing tool reads as two unconnected
   inputs a slice instance. OpenROAD's ``write_timing_model`` writes the slice's supply ports
   so in the abstract stage; the top's views, written by the same command, carry no supply pins.
-  The fix, ``pg_pin`` groups with a ``voltage_map`` or no supply pins at all, changes the view
-  that the top's flow and sign-off read, and so waits for the next build from an empty folder.
-  It is open.
+  Since commit 3b0df9d the abstract stage writes them as ``pg_pin`` groups with the corner's
+  ``voltage_map`` (0.63, 0.70 and 0.77 V). Sign-off's macros check, run on run-9's top with
+  the slice's views edited the same way (``--only macros``), finds no difference between the
+  Liberty views and the LEF. No views have yet been made from a build with that stage, so the
+  item stays open until ``make views`` passes on one.
 
 Read back once by hand, not by a committed check:
 
@@ -272,6 +274,11 @@ sign-off's per-corner parasitics.
 
 Open items
 ----------
+
+Every figure of the top in these notes is from run-9, whose RTL predates commit ac2ea9e: that
+commit adds one register stage on the step sizes to the slices and a copy of MON_THRESHOLD in
+each monitor (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's
+CONVERGED flags; the interface's table of requests that meet). No layout of it is signed off.
 
 These checks of the top fail in its last sign-off, on run-9, and stand in the pending list
 with run-9's figures:

@@ -149,6 +149,16 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - 0 (router), 0 judged in 194 windows (deck)
      - 3,977 own cells, 94,148 die
      - closure.rst
+   * - run-10
+     - ``thaw_lin``
+     - ECO stage again on run-9's routed top at 17e328e (clock trim to the margin, capture skew): round 1, then round 2 stopped in its detailed route (DRT-1231); no sign-off
+     - -68.6 (extracted, after round 1)
+     - -
+     - +7.5 (extracted, after round 1)
+     - 0
+     - -
+     - 94,148 die
+     - closure.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.

@@ -719,6 +719,82 @@ What stays open, and the next tries, each at its cause:
 * The crossings of the slice row that remain (150 nets) are off the failing paths. The one slew
   miss is a repair buffer's input in ``u_window`` (``wire12739/A``), whose net was not read.
 
+Run-10: the ECO's clock trim to the margin, and capture skew
+------------------------------------------------------------
+
+Run-10 takes run-9's routed database through the ECO stage again at commit 17e328e, which
+changes two things in the round's clock trim:
+
+* An early leaf is padded until it lies within 40 ps of the top registers' mean, not to the
+  mean. The leaves inside that margin set the spread anyway (run-9's first round left the top
+  registers at 437.6 to 512.6 ps with 96 pads), so the padding to the mean only delayed the
+  west block's launches.
+* A leaf whose flops miss setup at their inputs is padded where the paths that its flops
+  launch, their hold checks at each corner (at 20 ps a pad at SS and 12 ps at FF, the most
+  that run-9's sign-off showed) and the latest top register allow, at most three pads.
+
+Round 1 on run-9's routed database, from its report (``eco1_repair.rpt``)::
+
+    clock: top registers 403.5 to 512.6 ps at SS (mean 473.5), 28 leaves early
+    clock trim: 46 pads; top registers now 432.7 to 512.6 ps at SS (mean 475.1), 10 leaves still early
+      capture leaf clkbuf_1_0__f_g_column[5].g_channel[0].u_monitor/result_clk_north_u_slice_4: 8 sinks,
+        setup in -52.3 ps, out 32.4 ps, hold in slow 50.1, fast 17.8 ps, latest 472.1 ps; 1 pads
+      capture leaf clkbuf_1_1__f_g_column[7].g_channel[0].u_monitor/result_clk_north_u_slice_4: 4 sinks,
+        setup in -46.6 ps, out 141.0 ps, hold in slow 41.6, fast 16.5 ps, latest 469.2 ps; 2 pads
+      capture leaf clkbuf_1_1__f_g_column[7].g_channel[1].u_monitor/result_clk_north_u_slice_4: 6 sinks,
+        setup in -53.8 ps, out 5.0 ps, hold in slow 48.8, fast 19.0 ps, latest 469.2 ps; not padded
+      capture leaf clkbuf_1_0__f_u_window/hi_clk_west: 8 sinks, setup in -28.7 ps, out 565.3 ps,
+        hold in slow 50.5, fast 21.4 ps, latest 433.4 ps; 2 pads
+    capture skew: 5 pads
+    after the repair (new nets without parasitics): setup_slow 11.0, hold_fast 10.1, 0 slew pins
+    repair: 163 cells added; 210 cells new, resized or moved; 391 nets routed again
+
+====================================  ==============  ============  =========
+Extracted, flow constraints           Setup (SS)      Hold (FF)     Slew pins
+====================================  ==============  ============  =========
+Routed (run-9's database)             -107.6 ps (29)  -22.8 ps (2)  34
+After ECO round 1 (run-9)             -72.3 ps (16)   +7.5 ps       5
+After ECO round 1 (run-10)            -68.6 ps (12)   +7.5 ps       6
+====================================  ==============  ============  =========
+
+The trim returned its share to the west block's paths: ``u_window/win_cmd`` to
+``u_slice_7/coef_level`` stood at -4.3 ps after round 1 (-35.2 ps in run-9). The other two
+classes did not move, and now lead (timed with the round-2 parasitics on round 1's database,
+flow constraints, SS):
+
+* ``u_csr_bank/threshold`` to the monitors' ``converged`` flags, -68.6 ps (6 endpoints). On
+  the worst, ``g_column[6].g_channel[1]``, the threshold leaves its register at 584 ps, reaches
+  the monitor's comparator at 1,022 ps through five buffers (the last two, ``wire12634`` and
+  ``wire12633``, a BUFx2 and a BUFx3 at 85 and 72 ps once extracted), and the comparator's 13 levels
+  take 425 ps more; the capture clock arrives 94 ps before the launch clock.
+* ``u_sequencer/active_config`` to ``u_slice_7/ctl_mu_slope``, -34.9 ps, and to slice 6,
+  -16.2 ps.
+
+Round 2 estimated +10.1 ps of setup and +10.2 ps of hold with 2 more capture pads and 5 trim
+pads, and its detailed route stopped in its third iteration::
+
+    [ERROR DRT-1231] Pin g_column\[5\].g_channel\[0\].u_monitor/overflow$_SDFF_PP0_/SI does not have access point
+
+The round's legalisation had put a new hold buffer (``hold12734``, HB1xp67) in the row above
+that flop, beside its neighbour. Commit 1b4db7f takes a round whose repair session stops once
+more with a site of padding around the round's new cells (on run-10's database the buffer
+moves one site); the padded round was not run on run-10. Run-10 has no sign-off: the steps
+after the ECO stage, run as ``make signoff`` runs them, started the failed stage again, and
+the run was stopped. ``make signoff`` now ends after a failed top flow.
+
+What run-10 shows is that the two remaining classes are not the clock tree's: both are
+one-cycle paths over the die's length, each a broadcast from the west block, which the
+repair can only buffer. Commit ac2ea9e changes the RTL for both (the design review's item
+C2): the step sizes pass one register stage at the top, outside the west block's region, and
+each monitor compares with its own copy of MON_THRESHOLD taken when MON_RESULT is latched.
+The window's ``coef_level``, ``coef_lane`` and ``coef_write`` stay one-cycle paths, which
+round 1 brought to -4.3 ps.
+
+Run-11 is ``make signoff`` from an empty build folder at that RTL. Its placement (ideal
+clocks) reads -53.8 ps at SS, against run-9's -62.6 ps, led by the slices' read data into the
+window, which run-9's clock tree and ECO closed. Its further stages had not ended when this
+record was written.
+
 The deck on three draws
 -----------------------
 

@@ -29,8 +29,21 @@ on the slice's Liberty view, and every figure that involves the SRAMs rests on t
 typical-only view, so both are estimates; the flat run times both levels from their own
 parasitics.
 
+Run-10 (runs/closure.rst) took run-9's routed top through the ECO stage again with a clock trim
+that pads early leaves only to within 40 ps of the mean and pads capture leaves where launch
+and hold allow: the window's command paths came to -4.3 ps after the first round, and the
+other two classes stayed (threshold broadcast -68.6 ps, step sizes to slice 7 -34.9 ps). Its
+second round stopped in its detailed route (DRT-1231), so run-10 has no sign-off. Both
+remaining classes are one-cycle broadcasts over the die's length, and commit ac2ea9e changes
+the RTL for them: the step sizes pass one register stage at the top, and each monitor
+compares with its own copy of MON_THRESHOLD. **No layout of that RTL has been signed off
+yet**: every top figure below is from RTL before it. Run-11, `make signoff` from an empty
+build folder at that RTL, had reached the top's clock tree (placement -53.8 ps at SS with
+ideal clocks) when this was written.
+
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
-needs a reason from a report, a review finding or a failing test.
+needs a reason from a report, a review finding or a failing test; ac2ea9e is one, from run-9's
+and run-10's timing reports (doc/design_review.rst, item C2).
 
 ## Targets and results
 
@@ -147,6 +160,9 @@ runs/closure.rst with their causes. Beside them:
   bump map.
 - Sign-off takes each SRAM at the 5.52 mW of its Liberty view, above the 3 mW per SRAM at which
   the specification states the drop, so both grids are judged at the higher load.
+- A repair session of the ECO that stops is taken once more with a site of padding around the
+  round's new cells (run-10's second round stopped with DRT-1231); the padded retry has not
+  yet run on any build.
 - No `make signoff` from an empty build folder has ended yet. One started at commit 1e8c2b3
   rebuilt the slice and signed it off again (`SIGNOFF PASS`, 28 checks, figures within 2% of
   run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW), and its top was stopped (run-8). Run-9 ran
@@ -163,10 +179,11 @@ runs/closure.rst with their causes. Beside them:
   slice's own latencies (188 to 252 ps), and an `out_valid` arc of about 340 ps against the
   slice's own 395 ps (read in run-6's views with `make slice-budgets-routed`), so the top's
   sign-off on the view and the flat run can differ on paths at the slice pins.
-- The slice's Liberty views declare VDD and VSS as signal input pins, as the abstract stage's
-  `write_timing_model` writes them; `make views-check` fails on them (run-9's views). The fix
-  changes the view that the top's flow and sign-off read and waits for the next build from an
-  empty folder (doc/integration.rst, Hand-off views).
+- The slice's Liberty views of run-9 declare VDD and VSS as signal input pins, as
+  `write_timing_model` writes them, and `make views-check` fails on them. The abstract stage
+  now turns them into supply pins (commit 3b0df9d; sign-off's macros check passes on run-9's
+  top with views edited the same way); no views have been made from a build with it yet
+  (doc/integration.rst, Hand-off views).
 - Sign-off's `record` compares a run's figures with runs/signoff.csv, which holds run-2's top;
   any new top layout fails it until its figures are recorded (`--record`) from a run that
   passes every other check.
