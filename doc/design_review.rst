@@ -189,10 +189,11 @@ Found in closure
        ``coef_write``, ``ctl_mu_*``) and the threshold broadcast to the monitors miss setup by
        up to 51.6 ps once routed and extracted.
      - medium
-     - The step sizes (``ctl_mu_*``) pass one register stage at the top, outside the west
-       block's region, and each monitor compares with its own copy of MON_THRESHOLD, taken
-       when MON_RESULT is latched (the specification's Convergence monitors section). The
-       window's ``coef_level``, ``coef_lane`` and ``coef_write`` stay one-cycle paths. Not yet
-       built: run-9 and run-10 were built from the RTL before these stages.
+     - The step sizes (``ctl_mu_*``) and MON_THRESHOLD each pass one register stage at the top,
+       which the flow holds in place through global placement: halfway to slice 7 in the south
+       strip, and in the middle of the monitors' span in the north strip (the specification's
+       Convergence monitors section). The window's ``coef_level``, ``coef_lane`` and
+       ``coef_write`` stay one-cycle paths. Not yet signed off: run-9 and run-10 predate these
+       stages.
      - the bench and the own checks on the RTL; run-9 sign-off and flat timing for the misses
 

@@ -276,9 +276,9 @@ Open items
 ----------
 
 Every figure of the top in these notes is from run-9, whose RTL predates commit ac2ea9e: that
-commit adds one register stage on the step sizes to the slices and a copy of MON_THRESHOLD in
-each monitor (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's
-CONVERGED flags; the interface's table of requests that meet). No layout of it is signed off.
+RTL adds one register stage on the step sizes to the slices and one on MON_THRESHOLD to the
+monitors (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's CONVERGED
+flags; the interface's table of requests that meet). No layout of it is signed off.
 
 These checks of the top fail in its last sign-off, on run-9, and stand in the pending list
 with run-9's figures:

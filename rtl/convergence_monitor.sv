@@ -29,7 +29,6 @@ module convergence_monitor (
   logic        block_end;
   logic [31:0] block_sum;
   logic        result_fresh;   // result was latched on the last edge
-  logic [31:0] threshold_q;    // MON_THRESHOLD as it stood when result was latched
 
   // SQUARE
   clock_gate u_square_gate (
@@ -98,10 +97,7 @@ module convergence_monitor (
   // BLOCK RESULT
   // The last carry of the block is still pending on the edge that latches the result.
   // CONVERGED follows one edge after MON_RESULT, which keeps the comparator off the adders.
-  // The edge that latches MON_RESULT also takes a copy of MON_THRESHOLD beside the monitor,
-  // and CONVERGED compares with that copy, which keeps the threshold's broadcast from the
-  // register block over the north strip off the comparator: after run-10's first ECO round
-  // the broadcast took 438 ps and the comparator 425 ps, and the path missed setup by 68.6 ps.
+  // The threshold comes through the top's threshold stage, one edge after MON_THRESHOLD.
   assign high_final = {1'b0, sum_high} + 10'(carry);
   assign block_sum = (overflow | high_final[9]) ? '1 : {high_final[8:0], sum_low};
 
@@ -123,13 +119,11 @@ module convergence_monitor (
   always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       result <= '0;
-      threshold_q <= '0;
       converged <= 1'b0;
     end else if (block_end) begin
       result <= block_sum;
-      threshold_q <= threshold;
     end else begin
-      converged <= result < threshold_q;
+      converged <= result < threshold;
     end
   end
 

@@ -39,6 +39,7 @@ module thaw_lin #(
   logic [15:0]         active_config;
   logic [31:0]         block_count;
   logic [31:0]         threshold;
+  logic [31:0]         threshold_stage;  // MON_THRESHOLD one edge later, to the monitors
   logic                ctl_window;
   logic                ctl_update;
   logic [4:0]          seq_mu_offset;  // the sequencer's active step sizes
@@ -157,7 +158,7 @@ module thaw_lin #(
         .scan_en   (scan_en),
         .error     (error_s6[24*i + 12*j +: 12]),
         .window    (window_s6[i]),
-        .threshold (threshold),
+        .threshold (threshold_stage),
         .result    (mon_result[32*(2*i + j) +: 32]),
         .converged (converged[2*i + j])
       );
@@ -461,17 +462,29 @@ module thaw_lin #(
     .ctl_mu_slope   (seq_mu_slope)
   );
 
+  // THRESHOLD STAGE
+  // MON_THRESHOLD reaches the 16 monitors through one register stage, which the flow holds in
+  // the middle of the north strip through global placement (flow/thaw_lin/stages.tcl), so that
+  // the comparator in each monitor sees only the stage's half of the broadcast: after run-10's
+  // first ECO round the broadcast from the register block took 438 ps before the comparator's
+  // 425 ps, and missed setup by 68.6 ps. CONVERGED compares MON_RESULT, latched at edge B+10,
+  // with the stage's value on the next edge, so a MON_THRESHOLD write performed at edge B+9 or
+  // earlier counts for the block.
+  always_ff @(posedge clk) begin
+    threshold_stage <= threshold;
+  end
+
   // STEP SIZE STAGE
-  // The step sizes reach the slices through one register stage outside the sequencer, which
-  // the west block's region does not hold, so that the placer can put it between the west
-  // block and the slices and neither half of the way runs the die's length in one cycle: in
-  // run-9's sign-off the sequencer's active_config reached slice 7's ctl_mu_slope through 16
-  // buffers along the south strip and missed setup by 21.2 ps (34.9 ps after run-10's first
-  // ECO round). The slices' rule that ctl_mu_* change only while no accepted sample lies
-  // between the error stage and its accumulator write still holds one edge later: the active
-  // set changes only on a start or write while stopped, or at UPDATE_TAKE, and after either
-  // ctl_window rises no earlier than twelve edges later (PREPARE_START + 1, or the update's
-  // last ten edges and PREPARE_CHAIN + 1).
+  // The step sizes reach the slices through one register stage, which the flow holds halfway
+  // between the west block and slice 7 through global placement (flow/thaw_lin/stages.tcl), so
+  // that neither half of the way runs the die's length in one cycle: in run-9's sign-off the
+  // sequencer's active_config reached slice 7's ctl_mu_slope through 16 buffers along the south
+  // strip and missed setup by 21.2 ps (34.9 ps after run-10's first ECO round). The slices'
+  // rule that ctl_mu_* change only while no accepted sample lies between the error stage and
+  // its accumulator write still holds one edge later: the active set changes only on a start
+  // or write while stopped, or at UPDATE_TAKE, and after either ctl_window rises no earlier
+  // than twelve edges later (PREPARE_START + 1, or the update's last ten edges and
+  // PREPARE_CHAIN + 1).
   always_ff @(posedge clk) begin
     ctl_mu_offset <= seq_mu_offset;
     ctl_mu_slope <= seq_mu_slope;

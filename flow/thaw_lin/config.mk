@@ -32,6 +32,7 @@ export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 0.54
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/thaw_lin/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/thaw_lin/post_global_place.tcl
 export PLACE_DENSITY = 0.65
 
