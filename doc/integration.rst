@@ -275,8 +275,8 @@ sign-off's per-corner parasitics.
 Open items
 ----------
 
-Every figure of the top in these notes is from run-9, whose RTL predates commit ac2ea9e: that
-RTL adds one register stage on the step sizes to the slices and one on MON_THRESHOLD to the
+Every figure of the top in these notes is from run-9, whose RTL predates commits ac2ea9e and
+e19ff06: that RTL adds one register stage on the step sizes to the slices and one on MON_THRESHOLD to the
 monitors (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's CONVERGED
 flags; the interface's table of requests that meet). No layout of it is signed off.
 

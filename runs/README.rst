@@ -159,6 +159,36 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - 94,148 die
      - closure.rst
+   * - run-11
+     - ``lin_slice``
+     - ``make signoff`` from an empty build folder at ac2ea9e: slice built and signed off (PASS)
+     - +21.7 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0 (deck)
+     - 8,761.5 die
+     - closure.rst
+   * - run-11
+     - ``thaw_lin``
+     - the same run: top placement and global route; detailed route running when recorded
+     - -53.8 (placement), -47.6 (global route, estimated)
+     - -412.5 (placement)
+     - -13.7 (placement, before repair)
+     - 0
+     - -
+     - 94,148 die
+     - closure.rst
+   * - run-12
+     - ``thaw_lin``
+     - top placement only, from e19ff06's RTL, in a scratch build on 4 threads
+     - +1.4 (placement)
+     - 0
+     - -13.4 (placement, before repair)
+     - -
+     - -
+     - 94,148 die
+     - closure.rst
 
 In trial-1 hold was not repaired before the clock tree, so its hold figures only show where
 padding would be needed.

@@ -34,16 +34,18 @@ that pads early leaves only to within 40 ps of the mean and pads capture leaves 
 and hold allow: the window's command paths came to -4.3 ps after the first round, and the
 other two classes stayed (threshold broadcast -68.6 ps, step sizes to slice 7 -34.9 ps). Its
 second round stopped in its detailed route (DRT-1231), so run-10 has no sign-off. Both
-remaining classes are one-cycle broadcasts over the die's length, and commit ac2ea9e changes
-the RTL for them: the step sizes pass one register stage at the top, and each monitor
-compares with its own copy of MON_THRESHOLD. **No layout of that RTL has been signed off
-yet**: every top figure below is from RTL before it. Run-11, `make signoff` from an empty
-build folder at that RTL, had reached the top's clock tree (placement -53.8 ps at SS with
-ideal clocks) when this was written.
+remaining classes are one-cycle broadcasts over the die's length, and the RTL now registers
+them: the step sizes and MON_THRESHOLD each pass one register stage at the top (commits
+ac2ea9e and e19ff06), which the flow holds in place through global placement. **No layout of
+that RTL has been signed off yet**: every top figure below is from RTL before it. Its
+placement reads +1.4 ps at SS with ideal clocks (run-9: -62.6 ps). Run-11, `make signoff` from
+an empty build folder at ac2ea9e (a copy of MON_THRESHOLD in each monitor, since replaced),
+signed the slice off again and was still routing the top when this was written.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
-needs a reason from a report, a review finding or a failing test; ac2ea9e is one, from run-9's
-and run-10's timing reports (doc/design_review.rst, item C2).
+needs a reason from a report, a review finding or a failing test; ac2ea9e and e19ff06 are
+such changes, from run-9's to run-11's timing and placement reports (doc/design_review.rst,
+item C2).
 
 ## Targets and results
 
