@@ -171,7 +171,7 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-11
      - ``thaw_lin``
-     - the same run: top placement and global route; detailed route running when recorded
+     - the same run: top placement and global route; stopped in detailed route when e19ff06 replaced its RTL
      - -53.8 (placement), -47.6 (global route, estimated)
      - -412.5 (placement)
      - -13.7 (placement, before repair)
