@@ -258,8 +258,11 @@ geometry or the GDS. On run-9's views:
   Since commit 3b0df9d the abstract stage writes them as ``pg_pin`` groups with the corner's
   ``voltage_map`` (0.63, 0.70 and 0.77 V). Sign-off's macros check, run on run-9's top with
   the slice's views edited the same way (``--only macros``), finds no difference between the
-  Liberty views and the LEF. No views have yet been made from a build with that stage, so the
-  item stays open until ``make views`` passes on one.
+  Liberty views and the LEF. On run-11's build, whose slice abstract has that stage, the check
+  passes for the slice (``scripts/check_views.py`` run by hand on its LEF, three Liberty views
+  and netlist, ``--levels lin_slice --no-sums``: 265 signal pins in each, VDD and VSS as
+  supply pins). ``make views`` has not been run on a build with both levels since, so the item
+  stays open until it passes on one.
 
 Read back once by hand, not by a committed check:
 

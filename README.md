@@ -186,8 +186,8 @@ runs/closure.rst with their causes. Beside them:
 - The slice's Liberty views of run-9 declare VDD and VSS as signal input pins, as
   `write_timing_model` writes them, and `make views-check` fails on them. The abstract stage
   now turns them into supply pins (commit 3b0df9d; sign-off's macros check passes on run-9's
-  top with views edited the same way); no views have been made from a build with it yet
-  (doc/integration.rst, Hand-off views).
+  top with views edited the same way, and the views check passes on run-11's slice views);
+  `make views` has not yet run on a build with it (doc/integration.rst, Hand-off views).
 - Sign-off's `record` compares a run's figures with runs/signoff.csv, which holds run-2's top;
   any new top layout fails it until its figures are recorded (`--record`) from a run that
   passes every other check.
