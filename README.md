@@ -12,7 +12,9 @@ monitors and an asynchronous register port.
 
 The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` on run-2's
 layout, run again at the limits fixed at RTL freeze (commit 5526055), which add the outline and
-take each SRAM at its Liberty figure.
+take each SRAM at its Liberty figure. It passed again in run-11, built from an empty build
+folder at commit ac2ea9e (setup +21.7 ps, hold +7.6 ps, 54.01 mW; its record check passed
+against runs/signoff.csv).
 The top is **not signed off**. Run-9 (runs/closure.rst), the top built anew at commit 740284a
 with its ECO stage at e11a079, passes 26 sign-off checks, among them hold in every mode and
 corner (+10.1 ps), clocks, routing, LVS, IR drop and the deck, and leaves two open: setup
@@ -173,7 +175,10 @@ runs/closure.rst with their causes. Beside them:
   `make signoff` at commit 740284a in a build folder that held that build's slice stages,
   whose inputs are the same by content, so only the top was built; its ECO stage stopped on a
   fault of the stage (fixed in e11a079), and the ECO stage, the top's sign-off and the own
-  checks were then run again from the routed database. Run `make signoff` without `-j`: a
+  checks were then run again from the routed database. Run-11 (at ac2ea9e) signed the slice
+  off again from an empty build folder (`SIGNOFF PASS`, 28 checks: setup +21.7 ps, hold
+  +7.6 ps, 54.01 mW) and was stopped in the top's detailed route when its RTL was replaced;
+  run-13 (at 7097879) had not ended when this was written. Run `make signoff` without `-j`: a
   `-j` handed down would reach the flow's own make (a first try stopped in the slice's I/O
   placement).
 - With the west block's region, the register tree's west tap came out of the clock tree step
