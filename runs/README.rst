@@ -179,6 +179,26 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - 94,148 die
      - closure.rst
+   * - run-13
+     - ``lin_slice``
+     - ``make signoff`` from an empty build folder at 7097879: slice built and signed off (PASS)
+     - +21.0 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (deck)
+     - 8,761.5 die
+     - closure.rst
+   * - run-13
+     - ``thaw_lin``
+     - the same run: top to global route; detailed route running when recorded
+     - -40.7 (placement), +0.7 (global route, estimated)
+     - -164.9 (placement)
+     - +15.0 (global route, estimated)
+     - 0
+     - -
+     - 94,148 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads
