@@ -183,6 +183,10 @@ runs/closure.rst with their causes. Beside them:
   run-13 (at 7097879) had not ended when this was written. Run `make signoff` without `-j`: a
   `-j` handed down would reach the flow's own make (a first try stopped in the slice's I/O
   placement).
+- Two builds of the same slice inputs on the same 8 threads (run-11 and run-13) did not repeat
+  exactly (setup +21.7 and +21.0 ps). The clock balance walks its nets in the order of
+  `array names` over net handles, whose text holds the objects' addresses; sorting them by
+  name is the fix, not yet made (runs/closure.rst, run-13).
 - With the west block's region, the register tree's west tap came out of the clock tree step
   54 to 70 ps before the top registers' mean (run-9), and only the ECO's clock trim brought it
   in; the tree's own balance does not yet count the region's registers.
