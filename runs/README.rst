@@ -191,12 +191,12 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-13
      - ``thaw_lin``
-     - the same run: top to global route; detailed route running when recorded
-     - -40.7 (placement), +0.7 (global route, estimated)
+     - the same run: top to detailed route and extraction; ECO stage running when recorded
+     - -40.7 (placement), +0.7 (global route, estimated), -80.7 (extracted, before the ECO)
      - -164.9 (placement)
-     - +15.0 (global route, estimated)
+     - -28.8 (extracted, before the ECO)
      - 0
-     - -
+     - 0 (router)
      - 94,148 die
      - closure.rst
    * - run-12

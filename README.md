@@ -44,9 +44,11 @@ placement reads +1.4 ps at SS with ideal clocks (run-9: -62.6 ps). Run-11, `make
 an empty build folder at ac2ea9e (a copy of MON_THRESHOLD in each monitor, since replaced),
 signed the slice off again and was stopped in the top's detailed route once e19ff06 replaced
 its RTL. Run-13, `make signoff` from an empty build folder at commit 7097879, started at
-14:06 on 2026-12-26: its slice passed sign-off again, and its top reached the detailed route
-with global route at +0.7 ps of setup and +15.0 ps of hold (estimated, no overflow); it had
-not ended when this was written.
+14:06 on 2026-12-26: its slice passed sign-off again, and its routed top, extracted before the
+ECO, misses setup by 80.7 ps only on the slices' read data into the window, the monitors'
+results into the register port and the monitors' squarers; the threshold broadcast, the step
+sizes and the window's command to slice 7 meet setup. It was in its ECO stage when this was
+written.
 
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
 needs a reason from a report, a review finding or a failing test; ac2ea9e and e19ff06 are
