@@ -45,6 +45,15 @@ proc clock_balance::pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The walk's nets in the order of their names. The array's own order follows the text of the
+# net handles, which holds the objects' addresses and changes from one session to the next, so
+# that two runs of the same inputs would prune and tap in different orders.
+proc clock_balance::branch_nets {} {
+  variable branch_of_net
+  set named [lmap net [array names branch_of_net] {list [$net getName] $net}]
+  return [lmap entry [lsort -index 0 $named] {lindex $entry 1}]
+}
+
 # Nets, sinks and clock gate pins from the clock ports down, each net and sink with the gate
 # above it ("" for none). A buffer or inverter without an output is one of the tree
 # builder's dummy loads and no sink.
@@ -307,7 +316,7 @@ proc clock_balance::prune {} {
   while 1 {
     walk
     set idle {}
-    foreach net [array names branch_of_net] {
+    foreach net [branch_nets] {
       set source [driver $net]
       if {$source eq "NULL" || ![is_buffer [$source getInst]]} continue
       set loads {}
@@ -345,7 +354,7 @@ proc clock_balance::taps {} {
   variable branch_of_net
   walk
   set found {}
-  foreach net [array names branch_of_net] {
+  foreach net [branch_nets] {
     if {$branch_of_net($net) ne ""} continue
     set source [driver $net]
     if {$source eq "NULL" || [is_created [$source getInst]]} continue
