@@ -363,7 +363,7 @@ window-proof:
 
 window-proof-negative:
 	mkdir -p build/checks
-	for mutant in busy staging; do \
+	for mutant in busy staging valid done; do \
 	  bash scripts/window_proof.sh --mutant $$mutant --out build/checks/window_$$mutant \
 	    > build/checks/window_$$mutant.log 2>&1; \
 	  test $$? -eq 1 && grep -q "task prove ended FAIL" build/checks/window_$$mutant.log \

@@ -108,4 +108,25 @@ if {[llength $slice_word] != 512} {
 set_multicycle_path 2 -setup -from $window_staging -through $slice_word
 set_multicycle_path 1 -hold -from $window_staging -through $slice_word
 
-# Both are proved in tests/formal/window_paths.sby (make window-proof).
+# A slice takes coef_write, coef_lane and coef_level on the edge after its coef_valid bit
+# rises, and that bit rises one edge after the start edge on which win_cmd loads. win_cmd
+# cannot load again while the command is busy, so the fields reach the slices in two cycles.
+set window_command [get_cells u_window/win_cmd*]
+set slice_fields [get_pins {u_slice_*/coef_write u_slice_*/coef_lane* u_slice_*/coef_level*}]
+if {[llength $window_command] != 13 || [llength $slice_fields] != 80} {
+  error "window: [llength $window_command] command registers and [llength $slice_fields] slice field pins"
+}
+set_multicycle_path 2 -setup -from $window_command -through $slice_fields
+set_multicycle_path 1 -hold -from $window_command -through $slice_fields
+
+# A slice loads coef_rdata three edges after it captures a read command, and at no other
+# edge. The staging registers take the selected slice's word two edges later, as the command
+# completes, and no command starts in between, so the read data returns in two cycles.
+set slice_rdata [get_pins u_slice_*/coef_rdata*]
+if {[llength $slice_rdata] != 512} {
+  error "window: [llength $slice_rdata] slice read data pins"
+}
+set_multicycle_path 2 -setup -through $slice_rdata -to $window_staging
+set_multicycle_path 1 -hold -through $slice_rdata -to $window_staging
+
+# All four are proved in tests/formal/window_paths.sby (make window-proof).

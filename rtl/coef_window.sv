@@ -23,9 +23,10 @@ module coef_window #(
   output logic [2*ACC_WIDTH-1:0]   coef_wdata
 );
 
-  localparam logic [2:0] STAGE_DONE = 3'd5;
+  localparam logic [2:0] STAGE_DONE = 3'd7;
 
   logic [2:0]             stage;
+  logic [7:0]             coef_select;
   logic                   read_load;
   logic [2*ACC_WIDTH-1:0] read_word;
   logic                   cmd_clk;
@@ -54,22 +55,27 @@ module coef_window #(
   assign coef_wdata = {win_hi, win_lo};
 
   // START
-  // The command register loads on the start edge, so coef_valid rises with the fields and
-  // the slice captures both one edge later.
+  // The command register loads on the start edge p. The slice's coef_valid bit is selected
+  // on that edge and rises one edge later, at p+1, so the slice captures the fields at p+2,
+  // after they have held for a cycle: like the staged word, the fields have two cycles to
+  // reach the slices.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      coef_select <= '0;
       coef_valid <= '0;
     end else begin
       for (int slice = 0; slice < 8; slice++) begin
-        coef_valid[slice] <= window_start & (wdata_hold[11:9] == 3'(slice));
+        coef_select[slice] <= window_start & (wdata_hold[11:9] == 3'(slice));
       end
+      coef_valid <= coef_select;
     end
   end
 
   // COMPLETION
-  // Started at edge p, the slice captures the command at p+1, writes at p+3 and loads its
-  // read data at p+4. The staging registers take that word at p+5, and the command then
-  // counts as complete.
+  // Started at edge p, the slice captures the command at p+2, writes at p+4 and loads its
+  // read data at p+5. The staging registers take that word two edges later, at p+7, so the
+  // read data too has two cycles to return from the slice, and the command then counts as
+  // complete.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage <= '0;

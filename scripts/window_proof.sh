@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Proves the coefficient window's two-cycle paths (tests/formal/window_paths.sby): the read
-# select into the staging registers, and the staged word into the slices. --mutant runs the
-# proof on a copy of the RTL with one interlock removed, where it must fail:
+# select into the staging registers, the staged word and the command fields into the slices,
+# and a slice's read data back into the staging registers. --mutant runs the proof on a copy
+# of the RTL with one interlock removed, where it must fail:
 #   busy     the register port no longer waits for a busy window
-#   staging  every register write also loads the low staging register
+#   staging  the staging registers take the read word on every edge of a read command
+#   valid    coef_valid rises on the start edge, with the command fields
+#   done     the staging registers take the read data one edge after the slice loads it
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,16 +31,21 @@ done
 
 rm -rf "$out"
 mkdir -p "$out/rtl" "$out/tests/formal"
-cp rtl/clock_gate.sv rtl/sync_2ff.sv rtl/csr_access.sv rtl/csr_bank.sv rtl/coef_window.sv "$out/rtl/"
+cp rtl/clock_gate.sv rtl/sync_2ff.sv rtl/csr_access.sv rtl/csr_bank.sv rtl/coef_window.sv \
+  rtl/slice_coef_round.sv rtl/slice_window.sv "$out/rtl/"
 cp tests/formal/window_paths.sv tests/formal/window_paths.sby "$out/tests/formal/"
 case $mutant in
   '') ;;
   busy) sed -i 's/ & ~window_busy & / \& /' "$out/rtl/csr_access.sv" ;;
-  staging) sed -i 's/assign win_lo_write = write_access & (addr_hold == ADDR_WIN_LO);/assign win_lo_write = write_access;/' \
-    "$out/rtl/csr_bank.sv" ;;
+  staging) sed -i 's/assign read_load = window_done & ~win_cmd\[12\];/assign read_load = window_busy \& ~win_cmd[12];/' \
+    "$out/rtl/coef_window.sv" ;;
+  valid) sed -i -e 's/coef_select\[slice\] <= window_start/coef_valid[slice] <= window_start/' \
+    -e 's/coef_valid <= coef_select;//' "$out/rtl/coef_window.sv" ;;
+  done) sed -i "s/STAGE_DONE = 3'd7;/STAGE_DONE = 3'd6;/" "$out/rtl/coef_window.sv" ;;
   *) fail "unknown mutant $mutant" ;;
 esac
-if [ -n "$mutant" ] && cmp -s "$out/rtl/csr_access.sv" rtl/csr_access.sv && cmp -s "$out/rtl/csr_bank.sv" rtl/csr_bank.sv; then
+if [ -n "$mutant" ] && cmp -s "$out/rtl/csr_access.sv" rtl/csr_access.sv && cmp -s "$out/rtl/csr_bank.sv" rtl/csr_bank.sv \
+  && cmp -s "$out/rtl/coef_window.sv" rtl/coef_window.sv; then
   fail "mutant $mutant changed nothing"
 fi
 
@@ -51,5 +59,5 @@ for task in prove cover; do
 done
 grep -q "successful proof by k-induction" "$out/sby.log" || fail "no k-induction proof in $out/sby.log"
 covers=$(grep -c "reached cover statement" "$out/sby.log")
-[ "$covers" -eq 2 ] || fail "$covers of 2 cover statements reached in $out/sby.log"
-echo "PASS window_proof: the read select holds before every read load and the staged word before every command, both reachable"
+[ "$covers" -eq 3 ] || fail "$covers of 3 cover statements reached in $out/sby.log"
+echo "PASS window_proof: the read select and the slice's read data hold before every read load, the staged word and the command fields before every command, all reachable"

@@ -1,4 +1,5 @@
-// Proofs of the window's two-cycle paths: the read select and the staged write word.
+// Proofs of the window's two-cycle paths: the read select, the staged write word, the command
+// fields and the read data that returns from the slice.
 `default_nettype none
 module window_paths (
   input  logic        clk,
@@ -11,7 +12,8 @@ module window_paths (
   input  logic        init_done,
   input  logic        adapting,
   input  logic [15:0] active_config,
-  input  logic [511:0] slice_rdata
+  input  logic [511:0] slice_rdata,
+  input  logic [3:0][63:0] lane_word
 );
 
   logic        access;
@@ -35,6 +37,36 @@ module window_paths (
   logic [1:0]  coef_lane;
   logic [6:0]  coef_level;
   logic [63:0] coef_wdata;
+
+  // One slice's side of the window, at any of the eight positions, returns its read data in
+  // place of that slice's free inputs.
+  (* anyconst *) logic [2:0] probe;
+  logic [63:0]  probe_rdata;
+  logic [511:0] window_rdata;
+
+  always_comb begin
+    window_rdata = slice_rdata;
+    window_rdata[64 * probe +: 64] = probe_rdata;
+  end
+
+  slice_window u_probe (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .coef_valid (coef_valid[probe]),
+    .coef_write (coef_write),
+    .coef_lane  (coef_lane),
+    .coef_level (coef_level),
+    .coef_wdata (coef_wdata),
+    .lane_word  (lane_word),
+    .coef_rdata (probe_rdata),
+    .read       (),
+    .round      (),
+    .write      (),
+    .level      (),
+    .word       (),
+    .table_word ()
+  );
 
   // REGISTER PORT AND WINDOW, WIRED AS IN THE TOP
   csr_access u_csr_access (
@@ -87,7 +119,7 @@ module window_paths (
     .win_hi_write  (win_hi_write),
     .win_cmd_write (win_cmd_write),
     .window_start  (window_start),
-    .slice_rdata   (slice_rdata),
+    .slice_rdata   (window_rdata),
     .win_lo        (win_lo),
     .win_hi        (win_hi),
     .win_cmd       (win_cmd),
@@ -115,6 +147,10 @@ module window_paths (
   // PROPERTIES
   logic [2:0]  select_before;
   logic [63:0] wdata_before;
+  logic [9:0]  fields_before;
+  logic [63:0] rdata_before;
+  logic        probe_loaded = 1'b0;
+  logic        reset_seen = 1'b0;
   logic        started = 1'b0;
   logic        start_seen = 1'b0;
   logic        staged = 1'b0;
@@ -122,6 +158,10 @@ module window_paths (
   always_ff @(posedge clk) begin
     select_before <= win_cmd[10:8];
     wdata_before <= coef_wdata;
+    fields_before <= {coef_write, coef_lane, coef_level};
+    rdata_before <= probe_rdata;
+    probe_loaded <= probe_loaded | (started && probe_rdata != rdata_before);
+    reset_seen <= reset_seen | !rst_n;
     started <= 1'b1;
     start_seen <= start_seen | (window_start & rst_n);
     staged <= staged | (win_lo_write & rst_n);
@@ -136,10 +176,28 @@ module window_paths (
   end
 
   // A slice takes coef_wdata on the edge after its coef_valid bit rises. The word must then
-  // have held its value over the edge before.
+  // have held its value over the edge before. This property and the next two count from the
+  // first edge under reset, since coef_valid, its select stage and the slice's command stages
+  // start in any state.
   always_comb begin
-    if (started && coef_valid != 8'd0) begin
+    if (reset_seen && coef_valid != 8'd0) begin
       assert (coef_wdata == wdata_before);
+    end
+  end
+
+  // A slice takes coef_write, coef_lane and coef_level on the same edge as coef_wdata. The
+  // fields must then have held their values over the edge before.
+  always_comb begin
+    if (reset_seen && coef_valid != 8'd0) begin
+      assert ({coef_write, coef_lane, coef_level} == fields_before);
+    end
+  end
+
+  // The staging registers take the probed slice's read data on a read load of that slice.
+  // The slice's coef_rdata must then have held its value over the edge before.
+  always_comb begin
+    if (reset_seen && rst_n && window_done && !win_cmd[12] && win_cmd[10:8] == probe) begin
+      assert (probe_rdata == rdata_before);
     end
   end
 
@@ -152,6 +210,11 @@ module window_paths (
   // A write command to the last slice after a staged word is reachable too.
   always_comb begin
     cover (staged && coef_valid[7] && win_cmd[12]);
+  end
+
+  // So is a read load of the probed slice after that slice has loaded its read data.
+  always_comb begin
+    cover (probe_loaded && rst_n && window_done && !win_cmd[12] && win_cmd[10:8] == probe);
   end
 
 endmodule
