@@ -422,7 +422,23 @@ set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+# The design rule repair buffers a long net with the smallest buffer that meets the limits, and
+# a BUFx2 beside a driver then weakens the drive into the rest of the wire, whose delay the
+# repair cannot see until the next round extracts it. In run-13's first round four BUFx2
+# (wire12893, wire12894, wire12906, wire12936) took u_window/win_cmd[3] to slice 7 from
+# meeting setup to -69.8 ps. The design rule repair does without BUFx2 and BUFx3; the
+# timing repairs after it may still use them.
+set weak_buffers {}
+foreach pattern {*/BUFx2_ASAP7_75t_L */BUFx2_ASAP7_75t_SL */BUFx3_ASAP7_75t_L */BUFx3_ASAP7_75t_SL} {
+  set cells [get_lib_cells -quiet $pattern]
+  if {![llength $cells]} {
+    error "ECO: no library cell matches $pattern"
+  }
+  lappend weak_buffers {*}$cells
+}
+set_dont_use $weak_buffers
 repair_design_helper
+unset_dont_use $weak_buffers
 repair_timing_helper -setup
 set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
