@@ -182,8 +182,10 @@ Found in closure
        1,300 um in one cycle (-187.2 ps at placement).
      - medium
      - The read select and the staged word are two-cycle paths by the window's own
-       sequence, and the functional SDC times them so.
-     - ``make window-proof`` (k-induction, and two mutants that must fail); run-9 sign-off
+       sequence, and the functional SDC times them so. The command fields and the read data
+       that returns from the slice are two-cycle paths too (see C2).
+     - ``make window-proof`` (k-induction, and four mutants that must fail); run-9 sign-off
+       for the read select and the staged word
    * - C2
      - The west block's one-cycle paths to slice 7 (``coef_level``, ``coef_lane``,
        ``coef_write``, ``ctl_mu_*``) and the threshold broadcast to the monitors miss setup by
@@ -192,8 +194,14 @@ Found in closure
      - The step sizes (``ctl_mu_*``) and MON_THRESHOLD each pass one register stage at the top,
        which the flow holds in place through global placement: halfway to slice 7 in the south
        strip, and in the middle of the monitors' span in the north strip (the specification's
-       Convergence monitors section). The window's ``coef_level``, ``coef_lane`` and
-       ``coef_write`` stay one-cycle paths. Not yet signed off: run-9 and run-10 predate these
-       stages.
-     - the bench and the own checks on the RTL; run-9 sign-off and flat timing for the misses
+       Convergence monitors section). The window's ``coef_valid`` rises one edge after the
+       start edge, so a slice captures ``coef_level``, ``coef_lane`` and ``coef_write`` after
+       they have held for a cycle, and the staging registers take a slice's read data two
+       edges after the slice loads it; a command completes seven edges after its start in
+       place of five. Run-13's routed top had shown both: ``win_cmd`` to slice 7's
+       ``coef_level`` at -69.8 ps after its first ECO round, and slice 7's read data into the
+       staging registers at -80.7 ps before it. The functional SDC times both over two
+       cycles. Not yet signed off: run-9 to run-13 predate the window's change.
+     - the bench, the own checks on the RTL and ``make window-proof``; run-9 sign-off and flat
+       timing, and run-13's ECO report, for the misses
 

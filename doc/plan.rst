@@ -372,6 +372,15 @@ same clk edge. A read command copies the lane's accumulator word into the stagin
 registers. The window acts only while adaptation is stopped. Otherwise the command
 completes with the window error bit set and changes nothing.
 
+A command runs from the start edge p, on which the command register loads, to edge p+7. The
+slice's ``coef_valid`` bit rises at p+1, so the slice captures the command at p+2, after its
+fields have held for a cycle. A write command writes both SRAMs at p+4. A read command loads
+the slice's read data at p+5, and the staging registers take it at p+7, two edges later.
+The window's registers sit in the west block and slice 7 lies about 660 um away, so the
+fields, the staged word and the read data are each given two cycles, and the functional SDC
+times them so; ``make window-proof`` proves that each holds its value for the cycle before
+it is taken.
+
 Resets
 ------
 
@@ -540,7 +549,9 @@ The figures in the table are from placement. We take the routed figures from
 parasitics and propagated clocks and gives each group's margin against its budget. Like the
 budgets, its figures count from the clock at the slice's reference register, which arrives one
 slice insertion after the clock at the slice's ``clk`` pin. The window's staged word is taken
-over the two cycles that the top allows it.
+over the two cycles that the top allows it; since commit 0b0b2ca so are its command fields
+(``coef_level``, ``coef_lane``, ``coef_write``) and the read data (``coef_rdata``), which the
+table below, from run-9, still counts over one.
 
 On run-9's routed top (reference register 234.3 ps after the slice's ``clk`` pin at SS):
 

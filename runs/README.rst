@@ -191,12 +191,32 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-13
      - ``thaw_lin``
-     - the same run: top to detailed route and extraction; ECO stage running when recorded
-     - -40.7 (placement), +0.7 (global route, estimated), -80.7 (extracted, before the ECO)
+     - the same run: top to detailed route, extraction and one ECO round; stopped in the second round's detailed route
+     - -40.7 (placement), +0.7 (global route, estimated), -80.7 (extracted, before the ECO), -69.8 (extracted, after round 1)
      - -164.9 (placement)
-     - -28.8 (extracted, before the ECO)
+     - -28.8 (extracted, before the ECO), -11.3 (extracted, after round 1)
      - 0
      - 0 (router)
+     - 94,148 die
+     - closure.rst
+   * - run-14
+     - ``lin_slice``
+     - ``make signoff`` from an empty build folder at 26c4dc8 (clock balance in name order): slice built and signed off (PASS)
+     - +23.1 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (deck)
+     - 8,761.5 die
+     - closure.rst
+   * - run-14
+     - ``thaw_lin``
+     - the same run: top to the clock tree (skew 33.1 ps, insertion 483.1 ps at SS) and global route; stopped in detailed route when 0b0b2ca changed its RTL
+     - -7.2 (global route, estimated)
+     - -7.2 (global route, estimated)
+     - +14.8 (global route, estimated)
+     - 0
+     - -
      - 94,148 die
      - closure.rst
    * - run-12

@@ -10,50 +10,40 @@ monitors and an asynchronous register port.
 
 ![lin_slice after routing (run-2): eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_run2.png)
 
-The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS` on run-2's
-layout, run again at the limits fixed at RTL freeze (commit 5526055), which add the outline and
-take each SRAM at its Liberty figure. It passed again in run-11, built from an empty build
-folder at commit ac2ea9e (setup +21.7 ps, hold +7.6 ps, 54.01 mW; its record check passed
-against runs/signoff.csv).
-The top is **not signed off**. Run-9 (runs/closure.rst), the top built anew at commit 740284a
-with its ECO stage at e11a079, passes 26 sign-off checks, among them hold in every mode and
-corner (+10.1 ps), clocks, routing, LVS, IR drop and the deck, and leaves two open: setup
-(-51.6 ps at SS in `func`, 10 endpoints) and slew (1 pin, 355.9 ps against 320 ps). The
-failing paths run in one cycle from the west block to slice 7 (`u_window/win_cmd` to
-`coef_level`, `u_sequencer/active_config` to `ctl_mu_slope`), or broadcast the monitors'
-threshold over the north strip. A region now holds the register port, the sequencer and the
-coefficient window in the west block through global placement, as the plan draws them, and the
-window's staged word and read select are timed over two cycles, as a formal proof shows
-(`make window-proof`). Earlier runs lost their setup on the coefficient bus that crossed the
-row of slices from the north strip, where no repeater can stand (run-6: -25.8 ps and 35 slew
-pins; run-8: -79.9 ps and 32 slew pins before its ECO). The sign-off figures of the top rest
+The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS`. It was
+signed off on run-2's layout, again at the limits fixed at RTL freeze (commit 5526055), and
+again in three builds from an empty build folder: run-11 (commit ac2ea9e: setup +21.7 ps, hold
++7.6 ps, 54.01 mW), run-13 (7097879: +21.0 ps, +7.9 ps, 54.012 mW) and run-14 (26c4dc8:
++23.1 ps, +7.9 ps, 54.013 mW).
+
+The top is **not signed off**. The last top sign-off is run-9's (runs/closure.rst, commit
+740284a with its ECO stage at e11a079): 26 checks pass, among them hold in every mode and
+corner (+10.1 ps), clocks, routing, LVS, IR drop and the deck, and two fail: setup (-51.6 ps
+at SS in `func`, 10 endpoints) and slew (1 pin, 355.9 ps against 320 ps). Every class that
+failed there was a one-cycle path over the die's length: the window's command to slice 7, the
+step sizes to slice 7, and the monitors' threshold. The RTL has changed three times since,
+each time from a routed report (doc/design_review.rst, item C2):
+
+- the step sizes and MON_THRESHOLD each pass one register stage at the top (commits ac2ea9e
+  and e19ff06), which the flow holds in place through global placement;
+- the window's command fields reach the slices, and a slice's read data returns to the
+  staging registers, over two cycles (commit 0b0b2ca), as `make window-proof` proves.
+
+Run-13 (`make signoff` from an empty build folder at 7097879) routed the first two changes
+with no router marker. Its step sizes and threshold met setup, and its remaining misses after
+one ECO round (-69.8 ps) were the window's command to slices 6 and 7 and slice 7's read data,
+which the third change answers. Its ECO's design rule repair had made the worst of them, with
+four BUFx2 on a repeated wire; that repair now does without BUFx2 and BUFx3 (commit 198850c).
+**No layout of the current RTL has been signed off**: run-15, the top built again at 198850c
+on run-14's slice, had not ended when this was written. The sign-off figures of the top rest
 on the slice's Liberty view, and every figure that involves the SRAMs rests on their
 typical-only view, so both are estimates; the flat run times both levels from their own
 parasitics.
 
-Run-10 (runs/closure.rst) took run-9's routed top through the ECO stage again with a clock trim
-that pads early leaves only to within 40 ps of the mean and pads capture leaves where launch
-and hold allow: the window's command paths came to -4.3 ps after the first round, and the
-other two classes stayed (threshold broadcast -68.6 ps, step sizes to slice 7 -34.9 ps). Its
-second round stopped in its detailed route (DRT-1231), so run-10 has no sign-off. Both
-remaining classes are one-cycle broadcasts over the die's length, and the RTL now registers
-them: the step sizes and MON_THRESHOLD each pass one register stage at the top (commits
-ac2ea9e and e19ff06), which the flow holds in place through global placement. **No layout of
-that RTL has been signed off yet**: every top figure below is from RTL before it. Its
-placement reads +1.4 ps at SS with ideal clocks (run-9: -62.6 ps). Run-11, `make signoff` from
-an empty build folder at ac2ea9e (a copy of MON_THRESHOLD in each monitor, since replaced),
-signed the slice off again and was stopped in the top's detailed route once e19ff06 replaced
-its RTL. Run-13, `make signoff` from an empty build folder at commit 7097879, started at
-14:06 on 2026-12-26: its slice passed sign-off again, and its routed top, extracted before the
-ECO, misses setup by 80.7 ps only on the slices' read data into the window, the monitors'
-results into the register port and the monitors' squarers; the threshold broadcast, the step
-sizes and the window's command to slice 7 meet setup. It was in its ECO stage when this was
-written.
-
 The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
-needs a reason from a report, a review finding or a failing test; ac2ea9e and e19ff06 are
-such changes, from run-9's to run-11's timing and placement reports (doc/design_review.rst,
-item C2).
+needs a reason from a report, a review finding or a failing test; ac2ea9e, e19ff06 and
+0b0b2ca are such changes, from the timing and placement reports of run-9 to run-13
+(doc/design_review.rst, item C2).
 
 ## Targets and results
 
@@ -112,7 +102,7 @@ make check
 
 It runs the model's self-test, regenerates the vectors and compares them with the committed
 ones, runs the four-state reset simulation, proves the coefficient window's two-cycle paths
-(and sees the proof fail on two mutants of the RTL), runs
+(and sees the proof fail on four mutants of the RTL), runs
 `signoff run signoff/thaw_lin.toml --only lock,design,bench,coverage,mutants`, takes `lin_slice`
 through placement with the CI placement checks and the floorplan check, and runs
 `signoff run --early` on the placed slice and on the top's synthesised netlist. It ends with a
@@ -125,7 +115,7 @@ line `N passed, N failed`.
 | `make lin_slice`, `make thaw_lin` | a level to routed database and GDS (the top builds the slice and its abstract first, and runs its ECO stage on the routed database, with reports in `build/flow/reports/asap7/thaw_lin/base/eco_*.rpt`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on `lin_slice` and then `thaw_lin`, then `make own-checks` |
 | `make own-checks` | the project's own checks of the routed levels: layout figures, four-state reset simulation, the window proof, scan shift at both levels, flat timing with the clock report |
-| `make window-proof`, `make window-proof-negative` | the proof of the coefficient window's two-cycle paths, which the functional SDC relaxes, and the same proof on two mutants, which must fail |
+| `make window-proof`, `make window-proof-negative` | the proof of the coefficient window's two-cycle paths, which the functional SDC relaxes, and the same proof on four mutants, which must fail |
 | `make check-selftest`, `make flat-selftest`, `make scan-shift-negative` | each own check on bad inputs, which must fail |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views`, then `make views-check` on them |
 | `make views-check`, `make views-negative` | each level's pins agree across its LEF, Liberty views and netlist, and every file matches `SHA256SUMS`; the same check on faulty copies, which must fail |
@@ -182,13 +172,16 @@ runs/closure.rst with their causes. Beside them:
   checks were then run again from the routed database. Run-11 (at ac2ea9e) signed the slice
   off again from an empty build folder (`SIGNOFF PASS`, 28 checks: setup +21.7 ps, hold
   +7.6 ps, 54.01 mW) and was stopped in the top's detailed route when its RTL was replaced;
-  run-13 (at 7097879) had not ended when this was written. Run `make signoff` without `-j`: a
+  run-13 (at 7097879) and run-14 (at 26c4dc8) signed the slice off again and were stopped at
+  the top, run-13 in its ECO stage and run-14 in its detailed route, each when the RTL or
+  the flow changed. Run `make signoff` without `-j`: a
   `-j` handed down would reach the flow's own make (a first try stopped in the slice's I/O
   placement).
 - Two builds of the same slice inputs on the same 8 threads (run-11 and run-13) did not repeat
-  exactly (setup +21.7 and +21.0 ps). The clock balance walks its nets in the order of
-  `array names` over net handles, whose text holds the objects' addresses; sorting them by
-  name is the fix, not yet made (runs/closure.rst, run-13).
+  exactly (setup +21.7 and +21.0 ps). The clock balance walked its nets in the order of
+  `array names` over net handles, whose text holds the objects' addresses; commit 26c4dc8
+  sorts them by name. No second build at that commit has yet shown that the slice now repeats
+  exactly (runs/closure.rst, run-14).
 - With the west block's region, the register tree's west tap came out of the clock tree step
   54 to 70 ps before the top registers' mean (run-9), and only the ECO's clock trim brought it
   in; the tree's own balance does not yet count the region's registers.
