@@ -219,6 +219,16 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - 94,148 die
      - closure.rst
+   * - run-16
+     - ``lin_slice``
+     - slice to GDS again from an empty build folder (``make lin_slice-final``, same inputs as run-14): every database from placement on, the netlist and the DEF equal run-14's byte for byte
+     - as run-14
+     - as run-14
+     - as run-14
+     - 0
+     - as run-14
+     - 8,761.5 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads

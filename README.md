@@ -180,8 +180,9 @@ runs/closure.rst with their causes. Beside them:
 - Two builds of the same slice inputs on the same 8 threads (run-11 and run-13) did not repeat
   exactly (setup +21.7 and +21.0 ps). The clock balance walked its nets in the order of
   `array names` over net handles, whose text holds the objects' addresses; commit 26c4dc8
-  sorts them by name. No second build at that commit has yet shown that the slice now repeats
-  exactly (runs/closure.rst, run-14).
+  sorts them by name, and a second build of the slice at the same inputs (run-16) then
+  equalled run-14's byte for byte in every database from placement on (runs/closure.rst,
+  run-14). The top has not yet been built twice at one commit.
 - With the west block's region, the register tree's west tap came out of the clock tree step
   54 to 70 ps before the top registers' mean (run-9), and only the ECO's clock trim brought it
   in; the tree's own balance does not yet count the region's registers.
