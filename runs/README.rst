@@ -219,6 +219,16 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - 94,148 die
      - closure.rst
+   * - run-15
+     - ``thaw_lin``
+     - top built again at 198850c (two-cycle window paths, ECO without weak buffers) on run-14's slice: to detailed route, extraction and the ECO's first round; running when recorded
+     - +30.5 (placement), 0 (global route, estimated), -60.0 (extracted, before the ECO)
+     - 0 (placement)
+     - +15.0 (global route, estimated), -12.8 (extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - 94,148 die
+     - closure.rst
    * - run-16
      - ``lin_slice``
      - slice to GDS again from an empty build folder (``make lin_slice-final``, same inputs as run-14): every database from placement on, the netlist and the DEF equal run-14's byte for byte

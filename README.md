@@ -34,8 +34,12 @@ with no router marker. Its step sizes and threshold met setup, and its remaining
 one ECO round (-69.8 ps) were the window's command to slices 6 and 7 and slice 7's read data,
 which the third change answers. Its ECO's design rule repair had made the worst of them, with
 four BUFx2 on a repeated wire; that repair now does without BUFx2 and BUFx3 (commit 198850c).
-**No layout of the current RTL has been signed off**: run-15, the top built again at 198850c
-on run-14's slice, had not ended when this was written. The sign-off figures of the top rest
+**No layout of the current RTL has been signed off**. Run-15 built the top again at 198850c
+on run-14's slice: placement +30.5 ps at SS, no global route overflow, no router marker, and,
+extracted before the ECO, setup -60.0 ps on two classes that are not the window's: the
+monitors' results into the register port's read data, and `core_rst_n` into the staging
+registers, both into west block registers whose clock comes 80 to 88 ps before the launching
+ones. It was in its ECO stage when this was written (runs/closure.rst, run-15). The sign-off figures of the top rest
 on the slice's Liberty view, and every figure that involves the SRAMs rests on their
 typical-only view, so both are estimates; the flat run times both levels from their own
 parasitics.
