@@ -39,7 +39,9 @@ on run-14's slice: placement +30.5 ps at SS, no global route overflow, no router
 extracted before the ECO, setup -60.0 ps on two classes that are not the window's: the
 monitors' results into the register port's read data, and `core_rst_n` into the staging
 registers, both into west block registers whose clock comes 80 to 88 ps before the launching
-ones. It was in its ECO stage when this was written (runs/closure.rst, run-15). The sign-off figures of the top rest
+ones. Its first ECO round made the first class worse (-144.8 ps, extracted), since the round's
+design rule repair put its buffers at the drivers of long nets; run-15 was in its second ECO
+round when this was written (runs/closure.rst, run-15). The sign-off figures of the top rest
 on the slice's Liberty view, and every figure that involves the SRAMs rests on their
 typical-only view, so both are estimates; the flat run times both levels from their own
 parasitics.
@@ -144,10 +146,14 @@ runs/closure.rst with their causes. Beside them:
   net (1 h 18 min on 7 threads in run-7's first round, 1 h 3 min on 14 threads in run-9's).
   Each round's estimate of its new nets read 60 to 80 ps better than the next extraction in
   run-9.
-- Where a net's long segment runs where no cell can stand (over a slice, or in a channel),
-  the ECO's design rule repair puts BUFx2 cells beside the driver and weakens the drive into
-  that segment: run-7's second round took setup from -35.1 to -103.7 ps that way. The route
-  must keep such nets short enough; the ECO does not guard against it.
+- The ECO's design rule repair times with wire load models (EST-0027), so the buffers that it
+  adds stand at the driver, not along the wire, and the wire's far end then sees a slow edge:
+  run-7's second round took setup from -35.1 to -103.7 ps that way, run-13's first round the
+  window's command from meeting setup to -69.8 ps (four BUFx2), and run-15's first round the
+  register port's read data from -60.0 to -144.8 ps (two BUFx4f side by side; commit 198850c
+  had barred BUFx2 and BUFx3 from the repair). The flow's estimate of long wires before
+  routing, and a design rule repair in the ECO that sees the wires' geometry, are the places
+  to fix it; neither is done.
 - The ECO's repair times the nets that it adds without parasitics (EST-0027) until the next
   round extracts them. Estimating those nets from placement beside the extracted ones was
   tried and stopped in the installed OpenROAD (EST-0104, then GRT-0703 in its incremental
