@@ -201,7 +201,8 @@ Found in closure
        place of five. Run-13's routed top had shown both: ``win_cmd`` to slice 7's
        ``coef_level`` at -69.8 ps after its first ECO round, and slice 7's read data into the
        staging registers at -80.7 ps before it. The functional SDC times both over two
-       cycles. Not yet signed off: run-9 to run-13 predate the window's change.
+       cycles. Run-15's sign-off, the first on this RTL, meets setup on all these paths; its
+       three misses are the register port's read data from the monitors.
      - the bench, the own checks on the RTL and ``make window-proof``; run-9 sign-off and flat
        timing, and run-13's ECO report, for the misses
 

@@ -221,12 +221,12 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-15
      - ``thaw_lin``
-     - top built again at 198850c (two-cycle window paths, ECO without weak buffers) on run-14's slice: to detailed route, extraction and two ECO rounds; running when recorded
-     - +30.5 (placement), 0 (global route, estimated), -60.0 (extracted, before the ECO), -144.8 (extracted, after round 1)
-     - 0 (placement)
-     - +15.0 (global route, estimated), -12.8 (extracted, before the ECO), +9.6 (extracted, after round 1)
+     - top built again at 198850c (two-cycle window paths, ECO without weak buffers) on run-14's slice, through two ECO rounds to GDS and sign-off (OPEN: slack and electrical fail, 26 checks pass)
+     - +30.5 (placement), 0 (global route, estimated), -60.0 (extracted, before the ECO), -144.8 (extracted, after round 1), -118.5 (sign-off)
+     - 0 (placement), -222.9 (sign-off)
+     - +15.0 (global route, estimated), -12.8 (extracted, before the ECO), +9.6 (sign-off)
      - 0
-     - 0 (router)
+     - 0 (router), 0 (deck)
      - 94,148 die
      - closure.rst
    * - run-16

@@ -16,7 +16,7 @@ again in three builds from an empty build folder: run-11 (commit ac2ea9e: setup 
 +7.6 ps, 54.01 mW), run-13 (7097879: +21.0 ps, +7.9 ps, 54.012 mW) and run-14 (26c4dc8:
 +23.1 ps, +7.9 ps, 54.013 mW).
 
-The top is **not signed off**. The last top sign-off is run-9's (runs/closure.rst, commit
+The top is **not signed off**. Before run-15, the last top sign-off was run-9's (runs/closure.rst, commit
 740284a with its ECO stage at e11a079): 26 checks pass, among them hold in every mode and
 corner (+10.1 ps), clocks, routing, LVS, IR drop and the deck, and two fail: setup (-51.6 ps
 at SS in `func`, 10 endpoints) and slew (1 pin, 355.9 ps against 320 ps). Every class that
@@ -34,14 +34,17 @@ with no router marker. Its step sizes and threshold met setup, and its remaining
 one ECO round (-69.8 ps) were the window's command to slices 6 and 7 and slice 7's read data,
 which the third change answers. Its ECO's design rule repair had made the worst of them, with
 four BUFx2 on a repeated wire; that repair now does without BUFx2 and BUFx3 (commit 198850c).
-**No layout of the current RTL has been signed off**. Run-15 built the top again at 198850c
-on run-14's slice: placement +30.5 ps at SS, no global route overflow, no router marker, and,
-extracted before the ECO, setup -60.0 ps on two classes that are not the window's: the
-monitors' results into the register port's read data, and `core_rst_n` into the staging
-registers, both into west block registers whose clock comes 80 to 88 ps before the launching
-ones. Its first ECO round made the first class worse (-144.8 ps, extracted), since the round's
-design rule repair put its buffers at the drivers of long nets; run-15 was in its second ECO
-round when this was written (runs/closure.rst, run-15). The sign-off figures of the top rest
+Run-15 built the top again at 198850c on run-14's slice: placement +30.5 ps at SS, no global
+route overflow, no router marker, and, extracted before the ECO, setup -60.0 ps on two
+classes that are not the window's: the monitors' results into the register port's read data,
+and `core_rst_n` into the staging registers, both into west block registers whose clock comes
+80 to 88 ps before the launching ones. Its sign-off ends in `SIGNOFF OPEN`: 26 checks pass,
+among them hold in every mode and corner (+9.6 ps), clocks, routing, LVS, IR drop and the
+deck, and two fail, both listed in `signoff/pending`: setup (-118.5 ps at SS on 3 endpoints,
+all the register port's read data from the monitors) and slew (2 pins). The ECO made that
+class worse (-60.0 ps before it): its design rule repair put its buffers at the drivers of
+the read multiplexer's long nets, and both slew pins are such buffers' inputs
+(runs/closure.rst, run-15). **The top is not signed off.** The sign-off figures of the top rest
 on the slice's Liberty view, and every figure that involves the SRAMs rests on their
 typical-only view, so both are estimates; the flat run times both levels from their own
 parasitics.
@@ -53,31 +56,37 @@ needs a reason from a report, a review finding or a failing test; ac2ea9e, e19ff
 
 ## Targets and results
 
+The slice's figures are from run-14 (`make signoff` from an empty build folder at commit
+26c4dc8), the top's from run-15 (commit 198850c on run-14's slice; runs/closure.rst says how
+its make was interrupted and resumed). Earlier runs' figures are in runs/README.rst. A figure
+in bold misses its target.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 samples per cycle | 16.0 | bench `workload` |
-| Latency, pins to pins | at most 13 cycles | 11 | bench `workload` |
-| Setup at SS, 1.0 GHz, slice | met after routing | +22.3 ps | run-2, sign-off |
-| Hold at FF, slice | met | +8.5 ps | run-2, sign-off |
-| Slice clock skew and insertion | 50 ps, 300 ps | 31 ps, 217 ps (mean) | run-2, sign-off |
-| Slice outline | at most 8,800 um2 | 8,761.5 um2 | run-2, sign-off |
-| Slice static IR drop | 1% | 0.63% (54.0 mW, 44.2 mW in the SRAMs at their Liberty figure) | run-2, sign-off |
-| Slice DRC, LVS | clean | clean | run-2, sign-off |
-| Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.2% | run-2, `check-layout-slice` |
-| Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-2, `check-layout-slice` |
-| M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-2, `check-layout-slice` |
-| Top setup at SS after routing | met | **-220.6 ps** in run-2; +2.3 ps in run-4; **-164.8 ps** in run-5; **-25.8 ps** in run-6; **-103.7 ps** in run-7; **-51.6 ps** (10 endpoints) in run-9 (estimate: slice Liberty view) | run-2, run-4 to run-7, run-9, sign-off |
-| Top hold at FF (func), and in shift | met | **-38.4 ps**, **-170.2 ps** in run-2; **-14.7 ps**, **-26.9 ps** in run-4; +6.5 ps in both in run-5; +9.2 ps in both in run-6; +10.1 ps in both in run-9 | run-2, run-4 to run-6, run-9, sign-off |
-| Flat clock insertion and skew at SS | 600 ps, 100 ps | **821 ps**, **206 ps** in run-2; 516.9 ps, 83.0 ps in run-4; 535.7 ps, **124.2 ps** in run-6; 535.8 ps, 77.8 ps in run-7; 513.3 ps, 75.9 ps in run-9 (339.7 ps, 73.2 ps at FF) | run-2, run-4, run-6, run-7, run-9, `flat-timing` |
-| Flat setup at SS, flat hold at FF | met | **-220.6 ps** in run-2; **-27.5 ps** (6 endpoints) in run-4; **-31.1 ps** in run-6; **-107.0 ps** in run-7; **-53.5 ps** (12 endpoints) and hold +2.9 ps in run-9 (estimate: SRAMs at their typical view) | run-2, run-4, run-6, run-7, run-9, `flat-timing` |
-| Top port skew, clock slew | 50 ps, 60 ps | **95.6 ps**, **152 ps** in run-2; 45.5 ps, 43.6 ps in run-4; 26.3 ps, 38.3 ps in run-6; 38.1 ps, 31.0 ps in run-9 | run-2, run-4, run-6, run-9, sign-off |
-| Top slew and capacitance | Liberty limits | **390 pins**, **9 pins** over in run-2; **36 pins**, 0 in run-4; **35 pins**, 0 in run-6; **16 pins**, 0 in run-7; **1 pin** (355.9 ps against 320 ps), 0 in run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
-| Top outline | at most 100,000 um2 | 94,148 um2 | run-4, run-9, sign-off |
-| Top static IR drop | 2% | **8.79%** (VSS) in run-2; 1.81% (VSS), 1.53% (VDD) in run-4; 1.38% (VSS), 1.06% (VDD) in run-6; 1.26% (worst rail, 8.8 mV) in run-9 (estimate: SRAMs at their typical view's figure) | run-2, run-4, run-6, run-9, sign-off |
-| Top DRC, LVS | clean | **1** router marker, **28,204** V6 spacing (194 of 966 windows) in run-2; 0 router markers and 0 judged deck markers (194 of 966 windows) in run-4 and run-6, and in three draws of 194 windows (316 of 966 in all) in run-9; LVS clean in run-4, run-6, run-7, run-9 | run-2, run-4, run-6, run-7, run-9, sign-off |
-| Top SLVT share, hold buffer area | at most 25%, under 10% | 16.2%, **10.82%** in run-2; 18.2%, 3.77% in run-4; 18.1%, 3.69% in run-9 | run-2, run-4, run-9, `check-layout-top` |
-| Scan shift, slice and top | every chain | PASS (4 x 598; 5,521 or 5,522 and 87) | run-2, run-4 and run-9 (top), `scan-shift-*` |
-| Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 90% | run-2, sign-off |
+| Throughput | 16 samples per cycle | 16.0 | bench `workload` (sign-off, run-14 and run-15) |
+| Latency, pins to pins | at most 13 cycles | 11 | bench `workload` (sign-off, run-14 and run-15) |
+| Setup at SS, 1.0 GHz, slice | met after routing | +23.1 ps | run-14, sign-off |
+| Hold at FF, slice | met | +7.9 ps | run-14, sign-off |
+| Slice clock skew and insertion | 50 ps, 300 ps | 30.5 ps, 216.5 ps (mean at SS) | run-14, sign-off |
+| Slice outline | at most 8,800 um2 | 8,761.5 um2 | run-14, sign-off |
+| Slice static IR drop | 1% | 0.63% (54.0 mW, 44.2 mW of it in the SRAMs at their Liberty figure) | run-14, sign-off |
+| Slice DRC, LVS | clean | clean (0 router markers, 0 judged deck markers) | run-14, sign-off |
+| Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.21% | run-14, `check-layout-slice` (run in run-15) |
+| Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-14, `check-layout-slice` |
+| M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-14, `check-layout-slice` |
+| Top setup at SS after routing | met | **-118.5 ps** on 3 endpoints (the monitors' results into `u_csr_access/core_rdata`; estimate: slice Liberty view). Run-9: -51.6 ps on 10 | run-15, sign-off |
+| Top hold at FF (func), and in shift | met | +9.6 ps in both | run-15, sign-off |
+| Flat clock insertion and skew at SS | 600 ps, 100 ps | 496.2 ps, 73.7 ps (321.6 ps, 65.4 ps at FF) | run-15, `flat-timing` |
+| Flat setup at SS, flat hold at FF | met | **-118.5 ps** on 3 endpoints, hold +3.1 ps (estimate: SRAMs at their typical view) | run-15, `flat-timing` |
+| Top port skew, clock slew | 50 ps, 60 ps | 31.6 ps at SS; clock slew met (47.4 ps at TT) | run-15, sign-off |
+| Top slew and capacitance | Liberty limits | **2 pins** over (`u_csr_bank/wire12849/A` 411.0 ps against 320 ps), capacitance met | run-15, sign-off |
+| Top outline | at most 100,000 um2 | 94,148 um2 | run-15, sign-off |
+| Top static IR drop | 2% | 1.48% (VSS), 1.06% (VDD) (estimate: SRAMs at their typical view's figure) | run-15, sign-off |
+| Top power | | 446.1 mW at TT on the workload (estimate: slice at its own run's 54.01 mW) | run-15, sign-off |
+| Top DRC, LVS | clean | 0 router markers, 0 judged deck markers (194 of 966 windows); LVS clean | run-15, sign-off |
+| Top SLVT share, hold buffer area | at most 25%, under 10% | 17.1%, 3.24% | run-15, `check-layout-top` |
+| Scan shift, slice and top | every chain | PASS (4 x 598; 5,534, 5,534, 5,533, 5,534 and 87) | run-15, `scan-shift-*` |
+| Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 93.3% | run-14, sign-off |
 
 ## Layout of the repository
 
@@ -205,6 +214,7 @@ runs/closure.rst with their causes. Beside them:
   now turns them into supply pins (commit 3b0df9d; sign-off's macros check passes on run-9's
   top with views edited the same way, and the views check passes on run-11's slice views);
   `make views` has not yet run on a build with it (doc/integration.rst, Hand-off views).
-- Sign-off's `record` compares a run's figures with runs/signoff.csv, which holds run-2's top;
-  any new top layout fails it until its figures are recorded (`--record`) from a run that
-  passes every other check.
+- Sign-off's `record` compares a run's figures with runs/signoff.csv, which `signoff run
+  --record` writes. Its top rows are run-15's (written by run-15's sign-off, which failed
+  `slack` and `electrical`), its slice rows an earlier passing slice's. A top that closes will
+  differ from them by more than 2% and must be recorded again.
