@@ -201,12 +201,12 @@ images-final: thaw_lin-final
 # run records: the routing congestion map and the clock nets over the whole die, and the
 # south strip (clock nets, with the trunk) and north strip (placed cells) in close-up, each
 # strip cut into its west and east halves, one above the other. The crops are in pixels of
-# the flow's 5020 x 1099 pictures of the 681 x 138 um die.
+# the flow's 5020 x 1099 pictures of the 681 x 138 um die (5019 wide in run-15).
 REPORT_IMAGES = build/flow/reports/asap7/thaw_lin/base
 images-reports:
 	for name in final_congestion final_clocks final_placement; do \
-	  identify -format '%w %h\n' $(REPORT_IMAGES)/$$name.webp.png | grep -qx '5020 1099' || \
-	    { echo "$$name.webp.png is missing or not 5020 x 1099 pixels"; exit 1; }; done
+	  identify -format '%w %h\n' $(REPORT_IMAGES)/$$name.webp.png | grep -Eqx '50(19|20) 1099' || \
+	    { echo "$$name.webp.png is missing or not 5019 or 5020 x 1099 pixels"; exit 1; }; done
 	convert $(REPORT_IMAGES)/final_congestion.webp.png -resize 2510x -colors 64 build/thaw_lin_congestion.png
 	convert $(REPORT_IMAGES)/final_clocks.webp.png -resize 2510x -colors 64 build/thaw_lin_clocks.png
 	convert $(REPORT_IMAGES)/final_clocks.webp.png \
