@@ -171,6 +171,8 @@ runs/closure.rst with their causes. Beside them:
   `flow/route/thaw_lin_repair.tcl` repairs once there instead.
 - The top's global route keeps more of M6 (10% in place of 25%) to end without overflow, and
   its detailed route stops after 34 iterations.
+- `make flat-timing` times setup at SS and hold at FF; hold at SS in the flat run, which the
+  specification also asks for, is not checked by it.
 - The slice's utilisation is 57.4%, 5.4 points over the plan's 52%, inside its outline.
 - Two slice mutants survive, gates stuck open on registers that are always reloaded before
   use, and three at the top that no port can observe (runs/trial_netlist.rst, and the bench's
