@@ -8,10 +8,13 @@ block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register 
 ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
 The slice is signed off. ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
-limits fixed at RTL freeze, and a rebuild from an empty build folder, from which run-8 went
-on, signed it off again with figures within 2% of run-2's. The top is **not signed off**. Its
-last sign-off, on run-9, passes 26 checks and leaves setup (-51.6 ps at SS on 10 endpoints)
-and slew (1 pin) open, and the flat timing of both levels misses setup on the same paths
+limits fixed at RTL freeze, and again in three builds from an empty build folder (run-11,
+run-13 and run-14). The top is **not signed off**. Its latest sign-off, on run-15 (commit
+198850c on run-14's slice), passes 26 checks and leaves setup (-118.5 ps at SS on 3
+endpoints, the register port's read data from the monitors) and slew (2 pins) open, and the
+flat timing of both levels misses setup on the same paths. Figures below that name run-9 are
+from the RTL before the window's two-cycle paths and the step size and threshold stages, and
+are not yet refreshed; the hand-off views and the slice budgets are run-15's
 (see `Open items`_). Every figure below names the run that made it, and figures that rest on
 the SRAM's typical-only view are estimates (see `SRAM view`_). Nothing was run for these
 notes.
@@ -211,32 +214,33 @@ Hand-off views
 --------------
 
 ``make views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
-levels into ``build/views``, with their checksums in ``SHA256SUMS``. The views of run-9's
-layouts (its ECO stage at commit e11a079; the top is not signed off):
+levels into ``build/views``, with their checksums in ``SHA256SUMS``. The views of run-15's
+layouts (``make views`` at commit 198850c in run-15's build folder, after its sign-off; the top
+is not signed off):
 
 =================================  ============
 File                               Size (bytes)
 =================================  ============
 ``lin_slice/lin_slice.flow.sdc``   658
 ``lin_slice/lin_slice.func.sdc``   3,928
-``lin_slice/lin_slice.gds``        28,766,344
+``lin_slice/lin_slice.gds``        28,776,844
 ``lin_slice/lin_slice.lef``        43,728
 ``lin_slice/lin_slice.shift.sdc``  4,071
-``lin_slice/lin_slice.spef``       27,374,513
+``lin_slice/lin_slice.spef``       27,378,904
 ``lin_slice/lin_slice.v``          4,965,549
-``lin_slice/lin_slice_FF.lib``     220,528
-``lin_slice/lin_slice_SS.lib``     221,087
-``lin_slice/lin_slice_TT.lib``     220,653
+``lin_slice/lin_slice_FF.lib``     220,538
+``lin_slice/lin_slice_SS.lib``     221,095
+``lin_slice/lin_slice_TT.lib``     220,663
 ``thaw_lin/thaw_lin.flow.sdc``     1,255
-``thaw_lin/thaw_lin.func.sdc``     5,544
-``thaw_lin/thaw_lin.gds``          84,635,436
+``thaw_lin/thaw_lin.func.sdc``     6,854
+``thaw_lin/thaw_lin.gds``          84,635,384
 ``thaw_lin/thaw_lin.lef``          4,284,618
 ``thaw_lin/thaw_lin.shift.sdc``    4,130
-``thaw_lin/thaw_lin.spef``         52,294,194
-``thaw_lin/thaw_lin.v``            6,765,396
-``thaw_lin/thaw_lin_FF.lib``       540,279
-``thaw_lin/thaw_lin_SS.lib``       541,279
-``thaw_lin/thaw_lin_TT.lib``       540,544
+``thaw_lin/thaw_lin.spef``         51,692,555
+``thaw_lin/thaw_lin.v``            6,802,850
+``thaw_lin/thaw_lin_FF.lib``       540,338
+``thaw_lin/thaw_lin_SS.lib``       541,366
+``thaw_lin/thaw_lin_TT.lib``       540,625
 =================================  ============
 
 ``make views`` ends with ``scripts/check_views.py`` (also ``make views-check``), which reads
@@ -245,26 +249,18 @@ pins, every Liberty view's pins (buses expanded) and the netlist's ports are the
 with the same directions, the LEF has VDD and VSS as supply pins, no Liberty view declares
 those supplies as signal pins, and every file matches ``SHA256SUMS``. ``make views-negative``
 feeds it faulty copies of the top's views, each of which fails. It does not judge timing,
-geometry or the GDS. On run-9's views:
+geometry or the GDS. On run-15's views both levels pass (``make views``, 27 items):
 
-* ``thaw_lin`` passes: 681.048 x 138.24 um, 708 signal pins in the LEF, in each Liberty view
-  and in the netlist, with VDD and VSS in the LEF. (The LEF's 710 pins are those 708 and the two
-  supplies; a count of 716 in the Liberty view, noted earlier, took its 8 bus groups for pins.)
-* ``lin_slice`` fails: 76.896 x 113.94 um and 265 signal pins agree across the LEF, the
-  Liberty views and the netlist, but each Liberty view declares VDD and VSS as signal input
-  pins (``pin("VDD")``, direction input), which a timing tool reads as two unconnected
-  inputs a slice instance. OpenROAD's ``write_timing_model`` writes the slice's supply ports
-  so in the abstract stage; the top's views, written by the same command, carry no supply pins.
-  Since commit 3b0df9d the abstract stage writes them as ``pg_pin`` groups with the corner's
-  ``voltage_map`` (0.63, 0.70 and 0.77 V). Sign-off's macros check, run on run-9's top with
-  the slice's views edited the same way (``--only macros``), finds no difference between the
-  Liberty views and the LEF. On run-11's build, whose slice abstract has that stage, the check
-  passes for the slice (``scripts/check_views.py`` run by hand on its LEF, three Liberty views
-  and netlist, ``--levels lin_slice --no-sums``: 265 signal pins in each, VDD and VSS as
-  supply pins). ``make views`` has not been run on a build with both levels since, so the item
-  stays open until it passes on one.
+* ``thaw_lin``: 681.048 x 138.24 um, 708 signal pins in the LEF, in each Liberty view and in
+  the netlist, with VDD and VSS as the LEF's supply pins.
+* ``lin_slice``: 76.896 x 113.94 um, 265 signal pins in the LEF, in each Liberty view and in
+  the netlist; VDD and VSS are supply pins of the LEF, and no Liberty view declares them as
+  signal pins. The abstract stage writes them as ``pg_pin`` groups with the corner's
+  ``voltage_map`` since commit 3b0df9d; run-9's slice views, written before it, declared them
+  as signal inputs and failed the check.
+* All 20 files match ``SHA256SUMS``.
 
-Read back once by hand, not by a committed check:
+Read back once by hand on run-9's views, not by a committed check, and not repeated on run-15's:
 
 * Both LEFs in a fresh OpenROAD session after the platform's technology, cell and SRAM LEFs
   (``lin_slice`` with 267 pins, ``thaw_lin`` with 710, supplies included).
@@ -278,22 +274,26 @@ sign-off's per-corner parasitics.
 Open items
 ----------
 
-Every figure of the top in these notes is from run-9, whose RTL predates commits ac2ea9e and
-e19ff06: that RTL adds one register stage on the step sizes to the slices and one on MON_THRESHOLD to the
-monitors (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's CONVERGED
-flags; the interface's table of requests that meet). No layout of it is signed off.
+The top's figures in the sections above that name run-9 come from RTL before commits ac2ea9e,
+e19ff06 and 0b0b2ca: one register stage on the step sizes to the slices, one on MON_THRESHOLD to
+the monitors (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's
+CONVERGED flags; the interface's table of requests that meet), and two-cycle paths for the
+window's command fields and read data (a window command now completes seven clk edges after
+its start, in place of five). Run-15 is the first sign-off of that RTL.
 
-These checks of the top fail in its last sign-off, on run-9, and stand in the pending list
-with run-9's figures:
+These checks of the top fail in its latest sign-off, on run-15, and stand in the pending list
+with run-15's figures:
 
-* Setup misses by 51.6 ps at SS in ``func`` on 10 endpoints. The paths run in one cycle from
-  the west block to slice 7 (``u_window/win_cmd`` to ``coef_level``, ``u_sequencer/active_config``
-  to ``ctl_mu_slope``) or broadcast the monitors' threshold over the north strip. Hold is met in
-  every mode and corner (+10.1 ps).
-* Slew is over on 1 pin at SS and TT (355.9 ps against 320 ps). Capacitance is met.
-* The flat timing misses setup by 53.5 ps at SS on 12 endpoints, the same paths. It meets hold
-  in both modes (+2.9 ps at FF), the insertion limit (513.3 ps at SS) and the skew limit
-  (75.9 ps at SS, 73.2 ps at FF).
+* Setup misses by 118.5 ps at SS in ``func`` on 3 endpoints, all the register port's read
+  data from the monitors (``g_column[6].g_channel[1].u_monitor/result[0]`` to
+  ``u_csr_access/core_rdata[0]``). Before the ECO the class missed by 60.0 ps; the ECO's design
+  rule repair put its buffers at the drivers of the read multiplexer's long nets. Hold is met
+  in every mode and corner (+9.6 ps).
+* Slew is over on 2 pins at SS (``u_csr_bank/wire12849/A`` 411.0 ps against 320 ps), inputs of
+  that repair's buffers. Capacitance is met.
+* The flat timing misses setup by 118.5 ps at SS on the same 3 endpoints. It meets hold at FF
+  in both modes (+3.1 ps; hold at SS is not checked by it), the insertion limit (496.2 ps at
+  SS, 321.6 ps at FF) and the skew limit (73.7 ps at SS, 65.4 ps at FF).
 
 Beside these, the following items are open:
 
