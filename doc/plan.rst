@@ -553,31 +553,35 @@ over the two cycles that the top allows it; since commit 0b0b2ca so are its comm
 (``coef_level``, ``coef_lane``, ``coef_write``) and the read data (``coef_rdata``), which the
 table below, from run-9, still counts over one.
 
-On run-9's routed top (reference register 234.3 ps after the slice's ``clk`` pin at SS):
+On run-15's routed top (``make slice-budgets-routed`` at commit 198850c; reference register
+234.0 ps after the slice's ``clk`` pin at SS), in the report's own groups:
 
 =====================  ==============  ===========  ===========  ===========================
 Group                  Measured (ps)   Budget (ps)  Margin (ps)  Worst pin
 =====================  ==============  ===========  ===========  ===========================
-``code_*`` in          346.2           500          +153.8       ``u_slice_0/code_b[4]``
-``rst_n`` in           216.3           300          +83.7        ``u_slice_7/rst_n``
-``ctl_*`` in           781.9           700          -81.9        ``u_slice_7/ctl_mu_slope[1]``
-``coef_*`` in          836.8           700          -136.8       ``u_slice_7/coef_level[6]``
-``coef_wdata`` in      138.0           700          +562.0       ``u_slice_7/coef_wdata[29]``
-``scan_en`` in         692.2           800          +107.8       ``u_slice_7/scan_en``
-``scan_in``            447.2           500          +52.8        ``u_slice_0/scan_in[2]``
-``out_sample``, valid  372.5           200          -172.5       ``u_slice_7/out_valid``
-``out_error``          852.0           800          -52.0        ``u_slice_7/out_error[14]``
-``out_window``         315.0           300          -15.0        ``u_slice_7/out_window``
-``coef_rdata``         856.9           600          -256.9       ``u_slice_7/coef_rdata[59]``
-``scan_out``           355.2           400          +44.8        ``u_slice_2/scan_out[0]``
+codes in               377.0           500          +123.0       ``u_slice_7/code_a[9]``
+reset in               219.0           300          +81.0        ``u_slice_7/rst_n``
+sequencer in           697.1           700          +2.9         ``u_slice_7/ctl_window``
+window in              591.6           700          +108.4       ``u_slice_7/coef_valid``
+window word in         -29.4           700          +729.4       ``u_slice_7/coef_wdata[31]``
+scan enable in         788.9           800          +11.1        ``u_slice_7/scan_en``
+scan in                430.4           500          +69.6        ``u_slice_0/scan_in[3]``
+aligned out            278.6           200          -78.6        ``u_slice_6/out_valid``
+errors out             837.9           800          -37.9        ``u_slice_0/out_error[12]``
+window out             353.6           300          -53.6        ``u_slice_0/out_window``
+returned out           757.2           600          -157.2       ``u_slice_7/stat_ready``
+scan out               355.1           400          +44.9        ``u_slice_6/scan_out[0]``
 =====================  ==============  ===========  ===========  ===========================
 
-Six groups take more than their budget on run-9's top. Sign-off times the top against the
+The window word is taken over two cycles at the top and one in the slice, as the report
+states. The step sizes (``ctl_mu_offset``, ``ctl_mu_slope``) are not checked in the slice's
+view, on all eight slices: the report names them and gives no figure. Every input group meets
+its budget on run-15's top, where on run-9's ``ctl_*`` missed by 81.9 ps and ``coef_*`` by
+136.8 ps; four output groups take more than theirs. Sign-off times the top against the
 slice's own arcs, so a group over its budget uses the slack that the slice left behind its
-pins, and only the ``ctl_*`` and ``coef_*`` inputs of slice 7 then miss (setup -51.6 ps). The
-read data now runs to the staging registers in the west block; the paths of the other groups
-over their budget were not read one by one. The budgets are left as they are; a slice
-built again would need them widened to these figures, or the top's paths shortened.
+pins, and none of them is among run-15's setup misses. The paths of those groups were not
+read one by one. The budgets are left as they are; a slice built again would need the output
+budgets widened to these figures, or the top's paths shortened.
 
 Power
 -----

@@ -211,11 +211,11 @@ runs/closure.rst with their causes. Beside them:
   slice's own latencies (188 to 252 ps), and an `out_valid` arc of about 340 ps against the
   slice's own 395 ps (read in run-6's views with `make slice-budgets-routed`), so the top's
   sign-off on the view and the flat run can differ on paths at the slice pins.
-- The slice's Liberty views of run-9 declare VDD and VSS as signal input pins, as
-  `write_timing_model` writes them, and `make views-check` fails on them. The abstract stage
-  now turns them into supply pins (commit 3b0df9d; sign-off's macros check passes on run-9's
-  top with views edited the same way, and the views check passes on run-11's slice views);
-  `make views` has not yet run on a build with it (doc/integration.rst, Hand-off views).
+- The slice's Liberty views of run-9 declared VDD and VSS as signal input pins, as
+  `write_timing_model` writes them, and `make views-check` failed on them. The abstract stage
+  turns them into supply pins since commit 3b0df9d, and `make views` on run-15's build passes
+  at both levels (doc/integration.rst, Hand-off views). The hand-read checks of the views
+  (LEF and Liberty in fresh sessions, GDS outline in KLayout) were made on run-9's views only.
 - Sign-off's `record` compares a run's figures with runs/signoff.csv, which `signoff run
   --record` writes. Its top rows are run-15's (written by run-15's sign-off, which failed
   `slack` and `electrical`), its slice rows an earlier passing slice's. A top that closes will
