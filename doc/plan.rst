@@ -550,8 +550,8 @@ parasitics and propagated clocks and gives each group's margin against its budge
 budgets, its figures count from the clock at the slice's reference register, which arrives one
 slice insertion after the clock at the slice's ``clk`` pin. The window's staged word is taken
 over the two cycles that the top allows it; since commit 0b0b2ca so are its command fields
-(``coef_level``, ``coef_lane``, ``coef_write``) and the read data (``coef_rdata``), which the
-table below, from run-9, still counts over one.
+(``coef_level``, ``coef_lane``, ``coef_write``) and the read data (``coef_rdata``), at the
+top. The report notes a multicycle only for the window word and the scan enable.
 
 On run-15's routed top (``make slice-budgets-routed`` at commit 198850c; reference register
 234.0 ps after the slice's ``clk`` pin at SS), in the report's own groups:
