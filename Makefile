@@ -124,10 +124,12 @@ $(eval $(call flow_stage,thaw_lin,route,grt,flow/thaw_lin/detail_route.mk,$(TOP)
 # their figures written to eco_func.rpt and eco_shift.rpt.
 include flow/thaw_lin/eco.mk
 TOP_REPORTS = $(BUILD)/reports/asap7/thaw_lin/base
+TOP_LOGS = $(BUILD)/logs/asap7/thaw_lin/base
 TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=flow/eco/eco.tcl $(TOP_ECO_SETTINGS)
 # $(1) round, $(2) database in, $(3) database out. A repair whose session stops (run-10's second
 # round: DRT-1231 in its detailed route) is taken once more with one site of padding around
-# the new cells in legalisation, with its own log and report (eco$(1)_repair_padded.rpt).
+# the new cells in legalisation, with its own log and report (eco$(1)_repair_padded.rpt), and
+# with the wires of the nets on the pins that the stopped route named in DRT-1231 removed too.
 top_eco_repair = $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco$(1)_repair$(4) ECO_STEP=repair ECO_ODB=$(2) \
     ECO_SPEF=eco$(1).spef ECO_SDC=$(abspath constraints/thaw_lin.flow.sdc) ECO_OUT=$(3) \
     ECO_REPORT=$(abspath $(TOP_REPORTS))/eco$(1)_repair$(4).rpt
@@ -135,7 +137,8 @@ top_eco_round = $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco$(1)_extract ECO_STEP=extrac
     ECO_SPEF=eco$(1).spef ECO_REPORT=$(abspath $(TOP_REPORTS))/eco$(1)_extract.rpt && \
   { $(call top_eco_repair,$(1),$(2),$(3),) || \
     { echo "ECO round $(1): the repair stopped; taken again with padding"; \
-      $(call top_eco_repair,$(1),$(2),$(3),_padded) ECO_PADDING=1; }; }
+      $(call top_eco_repair,$(1),$(2),$(3),_padded) ECO_PADDING=1 \
+        ECO_FAILED_LOG=$(abspath $(TOP_LOGS))/5_4_eco$(1)_repair.log; }; }
 TOP_ECO_ROUNDS = $(call top_eco_round,1,5_3_fillcell.odb,5_4_eco1.odb) && \
   $(call top_eco_round,2,5_4_eco1.odb,5_route.odb)
 $(eval $(call flow_stage,thaw_lin,eco,route,flow/eco/eco.tcl flow/thaw_lin/eco.mk \

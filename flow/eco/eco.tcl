@@ -502,6 +502,37 @@ set added [expr {[llength [$block getInsts]] - [dict size $placed]}]
 puts $channel "repair: $added cells added; $moved cells new, resized or moved;\
   [dict size $touched] nets routed again"
 flush $channel
+# ECO_FAILED_LOG (set only with ECO_PADDING, by the flow's make) is the log of the attempt whose
+# detailed route stopped. The nets on each pin that it names in DRT-1231 (no access point) lose
+# their wires too: the pins were standing ones, whose own wires, untouched by the repair, kept
+# the router from every access point beside the new cells. A line of the log that names such a
+# pin and cannot be read, or a pin that this database does not hold, stops the session.
+if {[info exists ::env(ECO_FAILED_LOG)] && $::env(ECO_FAILED_LOG) ne ""} {
+  set failed [open $::env(ECO_FAILED_LOG) r]
+  set pins 0
+  while {[gets $failed line] >= 0} {
+    if {![string match {*DRT-1231*} $line] || ![string match {*\[ERROR*} $line]} continue
+    if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name mterm]} {
+      error "ECO: unread DRT-1231 line in $::env(ECO_FAILED_LOG): $line"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO: DRT-1231 names $inst_name, which the database does not hold"
+    }
+    set iterm [$inst findITerm $mterm]
+    if {$iterm eq "NULL"} {
+      error "ECO: DRT-1231 names pin $mterm of $inst_name, which its cell does not have"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+    incr pins
+  }
+  close $failed
+  puts $channel "nets routed again for the failed attempt's pins without access (DRT-1231): $pins pins"
+  flush $channel
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
