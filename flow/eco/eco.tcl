@@ -191,12 +191,29 @@ proc eco_clock_trim {channel plan} {
 # A register leaf whose flops miss setup at their inputs is padded, when the paths that those
 # flops launch and the hold checks at their inputs can give up the pads' delay, and when the
 # leaf stays before the latest of the top's registers (so the spread does not grow). Only
-# leaves that drive nothing but flops are taken. In run-9 the threshold register's broadcast
+# leaves that drive nothing but flops, and the tree builder's dummy loads, are taken: in
+# run-15, the leaves of u_csr_access/rdata_clk that held the worst setup misses (-60.0 ps on
+# core_rdata[26]) each carried a dummy inverter and were passed over. In run-9 the threshold register's broadcast
 # reached the monitors' converged flags 23.9 ps late at SS, on leaves 67 ps before the
 # threshold's own. A pad is counted at 17.4 ps for what it gains (the tree's balance's figure)
 # and at the most that run-9's sign-off showed for what it costs: 19.7 ps at SS and 11.2 ps at
 # FF, taken as 20 ps and 12 ps. The margins are the repair's.
 set eco_pad_cost {slow 20.0 fast 12.0}
+
+# A dummy load of the tree builder: a buffer or inverter whose output drives nothing.
+proc eco_is_dummy_load {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+    return 0
+  }
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+      return 0
+    }
+  }
+  return 1
+}
 
 # Worst slack in ps over pins, from the property that the timer keeps (worst of all corners).
 proc eco_pin_slack {pins property} {
@@ -262,7 +279,12 @@ proc eco_capture_skew {channel} {
   set added 0
   dict for {leaf times} $leaves {
     set net [get_nets -of_objects [get_pins $leaf/Y]]
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {![eco_is_dummy_load $load]} {
+        lappend loads $load
+      }
+    }
     if {[llength $loads] != [llength $times]} continue
     set data {}
     set outputs {}
