@@ -182,8 +182,15 @@ runs/closure.rst with their causes. Beside them:
 - Sign-off takes each SRAM at the 5.52 mW of its Liberty view, above the 3 mW per SRAM at which
   the specification states the drop, so both grids are judged at the higher load.
 - A repair session of the ECO that stops is taken once more with a site of padding around the
-  round's new cells (run-10's second round stopped with DRT-1231); the padded retry has not
-  yet run on any build.
+  round's new cells, and with the wires of the nets on the pins that the stopped route named in
+  DRT-1231 removed (run-10's second round stopped so). The retry has not yet run in any build;
+  the lookup of the named pins was tried on run-10's log and run-9's database only.
+- Two ECO changes came after run-15 and have not run in an ECO round: the retry's rerouted nets
+  above (commit f307639), and capture skew on clock leaves that also carry a dummy load of the
+  tree builder (commit 5f45e7b; run-15's worst leaves, on `u_csr_access/rdata_clk`, carry one
+  and were passed over). The capture skew step also left the window's
+  `clkbuf_1_0__f_u_window/hi_clk` unreported in run-15 (12 flops, no dummy load); that is not
+  explained.
 - No `make signoff` from an empty build folder has ended yet. One started at commit 1e8c2b3
   rebuilt the slice and signed it off again (`SIGNOFF PASS`, 28 checks, figures within 2% of
   run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW), and its top was stopped (run-8). Run-9 ran
@@ -195,7 +202,10 @@ runs/closure.rst with their causes. Beside them:
   +7.6 ps, 54.01 mW) and was stopped in the top's detailed route when its RTL was replaced;
   run-13 (at 7097879) and run-14 (at 26c4dc8) signed the slice off again and were stopped at
   the top, run-13 in its ECO stage and run-14 in its detailed route, each when the RTL or
-  the flow changed. Run `make signoff` without `-j`: a
+  the flow changed. Run-15 then built only the top, in run-14's build folder at 198850c, and
+  its make was stopped and taken up again by hand after the top's detailed route
+  (runs/closure.rst, run-15): its sign-off is `SIGNOFF OPEN`, and it is not the clean run that
+  closure asks for. Run `make signoff` without `-j`: a
   `-j` handed down would reach the flow's own make (a first try stopped in the slice's I/O
   placement).
 - Two builds of the same slice inputs on the same 8 threads (run-11 and run-13) did not repeat
