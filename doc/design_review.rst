@@ -205,4 +205,14 @@ Found in closure
        three misses are the register port's read data from the monitors.
      - the bench, the own checks on the RTL and ``make window-proof``; run-9 sign-off and flat
        timing, and run-13's ECO report, for the misses
+   * - C3
+     - The register port reads a monitor's result through ``u_csr_bank``'s read multiplexer in
+       one cycle, from the north strip into ``u_csr_access`` in the west block: -70.7 ps on
+       run-13's routed top and -60.0 ps on run-15's before the ECO, and -118.5 ps at run-15's
+       sign-off, after the ECO's design rule repair had buffered its long nets at the drivers.
+     - medium
+     - Not fixed. A register stage on the monitors' read word in the north strip, like
+       MON_THRESHOLD's, would need the access to take its data one edge later, and the
+       address from the register port to have settled by then.
+     - run-13's ECO report; run-15 sign-off and flat timing
 
