@@ -291,8 +291,8 @@ with run-15's figures:
   in every mode and corner (+9.6 ps).
 * Slew is over on 2 pins at SS (``u_csr_bank/wire12849/A`` 411.0 ps against 320 ps), inputs of
   that repair's buffers. Capacitance is met.
-* The flat timing misses setup by 118.5 ps at SS on the same 3 endpoints. It meets hold at FF
-  in both modes (+3.1 ps; hold at SS is not checked by it), the insertion limit (496.2 ps at
+* The flat timing misses setup by 118.5 ps at SS on the same 3 endpoints. It meets hold in
+  both modes (+3.1 ps at FF, +11.1 ps at SS), the insertion limit (496.2 ps at
   SS, 321.6 ps at FF) and the skew limit (73.7 ps at SS, 65.4 ps at FF).
 
 Beside these, the following items are open:

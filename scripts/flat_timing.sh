@@ -13,7 +13,7 @@ clock tree in the func sessions. SLICE and TOP each name one level's netlist and
 
   -o DIR      reports (default build/flat)
   -m MODES    default "func shift"
-  -c CORNERS  default "SS FF": setup at SS, hold at FF
+  -c CORNERS  default "SS FF": setup and hold at SS, hold at FF
 
 FLAT_RUN (a run label) and FLAT_COMMIT (a commit hash), when set, name the inputs' run and
 commit at the head of the summary and of every clock report, which otherwise say "not given".

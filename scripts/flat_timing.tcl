@@ -301,58 +301,62 @@ verdict [expr {$unclocked == 0 && ![llength $edgeless]}] [format \
 note "$mode $corner constraints: $unconstrained unconstrained endpoints"
 
 # TIMING
-# Setup at the slow corner and hold at the fast one.
-set side [dict get {SS max FF min} $corner]
-set check [dict get {max setup min hold} $side]
+# Setup and hold at the slow corner, hold at the fast one. The slow corner's hold check has
+# its own reports (endpoints_hold.rpt, paths_hold.rpt).
+set sides [dict get {SS {max min} FF {min}} $corner]
+foreach side $sides {
+  set check [dict get {max setup min hold} $side]
+  set suffix [expr {$side eq [lindex $sides 0] ? "" : "_$check"}]
 
-set line [string trim [captured report_worst_slack -$side -digits 2]]
-if {![regexp "^worst slack $side (-?\[0-9.\]+)\$" $line -> worst]} {
-  unparsed report_worst_slack $line
-}
-set line [string trim [captured report_tns -$side -digits 2]]
-if {![regexp "^tns $side (-?\[0-9.\]+)\$" $line -> tns]} {
-  unparsed report_tns $line
-}
-set violating [sta::endpoint_violation_count $side]
-
-set report [captured report_checks -path_delay $side -format end -group_path_count 100 \
-  -endpoint_path_count 1 -digits 2]
-set groups {}
-set group ""
-set lowest ""
-foreach line [split $report "\n"] {
-  if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (\S.*)$} $line -> group]} {
-    dict set groups $group ""
-  } elseif {[regexp {^(\S+)(?: \(\S+\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} \
-      $line -> endpoint required actual slack status] && $group ne ""} {
-    if {[dict get $groups $group] eq "" || $slack < [dict get $groups $group]} {
-      dict set groups $group $slack
-    }
-    if {$lowest eq "" || $slack < $lowest} {
-      set lowest $slack
-    }
-  } elseif {[regexp {^\s*(Required|Endpoint|-+)} $line] || [string trim $line] eq ""} {
-  } else {
-    unparsed "report_checks -format end" $line
+  set line [string trim [captured report_worst_slack -$side -digits 2]]
+  if {![regexp "^worst slack $side (-?\[0-9.\]+)\$" $line -> worst]} {
+    unparsed report_worst_slack $line
   }
-}
-if {$lowest eq "" || abs($lowest - $worst) > 0.011} {
-  error "flat timing: the endpoint list ($lowest) disagrees with the worst slack ($worst)"
-}
-set channel [open $out_dir/endpoints.rpt w]
-puts $channel $report
-close $channel
+  set line [string trim [captured report_tns -$side -digits 2]]
+  if {![regexp "^tns $side (-?\[0-9.\]+)\$" $line -> tns]} {
+    unparsed report_tns $line
+  }
+  set violating [sta::endpoint_violation_count $side]
 
-set channel [open $out_dir/paths.rpt w]
-puts $channel [captured report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout input_pins} -digits 1]
-close $channel
+  set report [captured report_checks -path_delay $side -format end -group_path_count 100 \
+    -endpoint_path_count 1 -digits 2]
+  set groups {}
+  set group ""
+  set lowest ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (\S.*)$} $line -> group]} {
+      dict set groups $group ""
+    } elseif {[regexp {^(\S+)(?: \(\S+\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} \
+        $line -> endpoint required actual slack status] && $group ne ""} {
+      if {[dict get $groups $group] eq "" || $slack < [dict get $groups $group]} {
+        dict set groups $group $slack
+      }
+      if {$lowest eq "" || $slack < $lowest} {
+        set lowest $slack
+      }
+    } elseif {[regexp {^\s*(Required|Endpoint|-+)} $line] || [string trim $line] eq ""} {
+    } else {
+      unparsed "report_checks -format end" $line
+    }
+  }
+  if {$lowest eq "" || abs($lowest - $worst) > 0.011} {
+    error "flat timing: the endpoint list ($lowest) disagrees with the worst slack ($worst)"
+  }
+  set channel [open $out_dir/endpoints$suffix.rpt w]
+  puts $channel $report
+  close $channel
 
-dict for {group slack} $groups {
-  note [format "%s %s %s group %s: worst slack %.1f ps" $mode $corner $check $group $slack]
+  set channel [open $out_dir/paths$suffix.rpt w]
+  puts $channel [captured report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout input_pins} -digits 1]
+  close $channel
+
+  dict for {group slack} $groups {
+    note [format "%s %s %s group %s: worst slack %.1f ps" $mode $corner $check $group $slack]
+  }
+  verdict [expr {$worst >= 0}] [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps, %d violating endpoints" \
+    $mode $corner $check $worst $tns $violating]
 }
-verdict [expr {$worst >= 0}] [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps, %d violating endpoints" \
-  $mode $corner $check $worst $tns $violating]
 
 # CLOCK TREE
 if {$mode eq "func"} {

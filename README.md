@@ -77,7 +77,7 @@ in bold misses its target.
 | Top setup at SS after routing | met | **-118.5 ps** on 3 endpoints (the monitors' results into `u_csr_access/core_rdata`; estimate: slice Liberty view). Run-9: -51.6 ps on 10 | run-15, sign-off |
 | Top hold at FF (func), and in shift | met | +9.6 ps in both | run-15, sign-off |
 | Flat clock insertion and skew at SS | 600 ps, 100 ps | 496.2 ps, 73.7 ps (321.6 ps, 65.4 ps at FF) | run-15, `flat-timing` |
-| Flat setup at SS, flat hold at FF | met | **-118.5 ps** on 3 endpoints, hold +3.1 ps (estimate: SRAMs at their typical view) | run-15, `flat-timing` |
+| Flat setup at SS, flat hold at FF and SS | met | **-118.5 ps** on 3 endpoints, hold +3.1 ps at FF and +11.1 ps at SS (estimate: SRAMs at their typical view) | run-15, `flat-timing` (hold at SS run by hand after the check was extended) |
 | Top port skew, clock slew | 50 ps, 60 ps | 31.6 ps at SS; clock slew met (47.4 ps at TT) | run-15, sign-off |
 | Top slew and capacitance | Liberty limits | **2 pins** over (`u_csr_bank/wire12849/A` 411.0 ps against 320 ps), capacitance met | run-15, sign-off |
 | Top outline | at most 100,000 um2 | 94,148 um2 | run-15, sign-off |
@@ -171,8 +171,9 @@ runs/closure.rst with their causes. Beside them:
   `flow/route/thaw_lin_repair.tcl` repairs once there instead.
 - The top's global route keeps more of M6 (10% in place of 25%) to end without overflow, and
   its detailed route stops after 34 iterations.
-- `make flat-timing` times setup at SS and hold at FF; hold at SS in the flat run, which the
-  specification also asks for, is not checked by it.
+- `make flat-timing` times hold at SS as well as at FF since run-15 (run-15 by hand: +11.1 ps at
+  SS). No bad input has been run against its setup or hold verdicts; the setup verdict has
+  failed on real data (run-15).
 - The slice's utilisation is 57.4%, 5.4 points over the plan's 52%, inside its outline.
 - Two slice mutants survive, gates stuck open on registers that are always reloaded before
   use, and three at the top that no port can observe (runs/trial_netlist.rst, and the bench's
