@@ -41,7 +41,8 @@ and `core_rst_n` into the staging registers, both into west block registers whos
 80 to 88 ps before the launching ones. Its sign-off ends in `SIGNOFF OPEN`: 26 checks pass,
 among them hold in every mode and corner (+9.6 ps), clocks, routing, LVS, IR drop and the
 deck, and two fail, both listed in `signoff/pending`: setup (-118.5 ps at SS on 3 endpoints,
-all the register port's read data from the monitors) and slew (2 pins). The ECO made that
+all the register port's read data from the monitors; doc/design_review.rst, item C3, open)
+and slew (2 pins). The ECO made that
 class worse (-60.0 ps before it): its design rule repair put its buffers at the drivers of
 the read multiplexer's long nets, and both slew pins are such buffers' inputs
 (runs/closure.rst, run-15). **The top is not signed off.** The sign-off figures of the top rest
