@@ -211,8 +211,12 @@ Found in closure
        run-13's routed top and -60.0 ps on run-15's before the ECO, and -118.5 ps at run-15's
        sign-off, after the ECO's design rule repair had buffered its long nets at the drivers.
      - medium
-     - Not fixed. A register stage on the monitors' read word in the north strip, like
-       MON_THRESHOLD's, would need the access to take its data one edge later, and the
-       address from the register port to have settled by then.
-     - run-13's ECO report; run-15 sign-off and flat timing
+     - Fixed in the RTL: ``u_csr_bank`` takes the addressed monitor's result into a register
+       stage (``mon_read_stage``) that the flow holds in the middle of the north strip through
+       global placement, like MON_THRESHOLD's stage. ``u_csr_access`` performs the access one
+       edge after the synchronised request rises, and the stage loads on that edge, more than
+       two clk periods after the held address is launched (the functional SDC's bound from
+       reg_clk to clk). Its clock gate's enable is the synchronised request, so the crossing
+       stays a qualified one. Run-17 is the first layout with it.
+     - run-13's ECO report; run-15 sign-off and flat timing; run-17
 

@@ -169,7 +169,12 @@ The port is a four-phase request and acknowledge handshake on ``reg_clk``.
 ``csr_req`` is captured in a ``reg_clk`` flop that ``reg_rst_n`` clears, together with the
 write flag, address and data, which stay held while the request is high. Only the request
 flop crosses into the clk domain, through two synchroniser flops, and the access is
-performed in the clk domain. The clk-side acknowledge returns through two ``reg_clk``
+performed in the clk domain one clk edge after the synchronised request has risen. On that
+edge a register stage in the north strip takes the result of the addressed monitor, so that a
+read of MON_RESULT returns the stage's word, at most one cycle older than the monitor's. The
+address and data are bounded to two clk periods into the clk domain (the functional SDC), and
+both the stage and the access take them more than two periods after the request flop loads.
+The clk-side acknowledge returns through two ``reg_clk``
 synchroniser flops. The clk-side acknowledge and read data clear only when the synchronised
 request is low, never on ``rst_n``, so a core reset cannot take back an acknowledge that the
 master may already have seen.

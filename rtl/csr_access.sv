@@ -9,11 +9,13 @@ module csr_access (
   input  logic        window_done,
   input  logic [31:0] read_data,
   output logic        access,
+  output logic        read_load,
   output logic        core_ack,
   output logic [31:0] core_rdata
 );
 
   logic req_sync;
+  logic req_live;
   logic rdata_clk;
 
   // REQUEST
@@ -23,7 +25,19 @@ module csr_access (
     .data_out (req_sync)
   );
 
-  assign access = req_sync & ~core_ack & ~window_busy & core_ready;
+  // The access comes one edge after the synchronised request rises. The register bank's
+  // monitor read stage loads on that edge (read_load), so the read data register takes the
+  // addressed monitor's result from the stage. The held fields are launched by the reg_clk edge
+  // that launches the request, and the functional SDC bounds their paths into clk to two clk
+  // periods. The stage first loads on the third clk edge at which the synchroniser's first
+  // stage can see the request, more than two periods after that launch, so the stage and the
+  // access both take settled fields.
+  always_ff @(posedge clk) begin
+    req_live <= req_sync;
+  end
+
+  assign access = req_sync & req_live & ~core_ack & ~window_busy & core_ready;
+  assign read_load = req_sync & ~core_ack;
 
   // ACKNOWLEDGE
   // Neither register has a core reset. They clear only when the request falls, so a core

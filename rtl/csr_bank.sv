@@ -6,6 +6,7 @@ module csr_bank #(
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 access,
+  input  logic                 read_load,
   input  logic                 write_hold,
   input  logic [15:0]          addr_hold,
   input  logic [31:0]          wdata_hold,
@@ -63,6 +64,8 @@ module csr_bank #(
   logic        threshold_clk;
   logic        mon_select;
   logic [31:0] mon_read;
+  logic        mon_read_clk;
+  logic [31:0] mon_read_stage;
 
   // DECODE
   assign write_access = access & write_hold;
@@ -142,10 +145,28 @@ module csr_bank #(
   assign mon_select = (addr_hold[15:6] == 10'h001) & (addr_hold[1:0] == 2'b00);
   assign mon_read = mon_result[32 * addr_hold[5:2] +: 32];
 
+  // MONITOR READ STAGE
+  // A monitor's result reaches the read data through one register stage, which the flow holds
+  // in the middle of the north strip through global placement (flow/thaw_lin/stages.tcl): read
+  // in one cycle, from the monitors in the north strip to the read data register in the west
+  // block, the path missed setup on the routed top. The stage loads while the synchronised
+  // request is high and not yet acknowledged (read_load), one edge ahead of the access, so the
+  // read data register takes the result of the held address, at most one cycle old.
+  clock_gate u_mon_read_gate (
+    .clk     (clk),
+    .en      (read_load),
+    .test_en (scan_en),
+    .gclk    (mon_read_clk)
+  );
+
+  always_ff @(posedge mon_read_clk) begin
+    mon_read_stage <= mon_read;
+  end
+
   always_comb begin
     read_data = '0;
     if (mon_select) begin
-      read_data = mon_read;
+      read_data = mon_read_stage;
     end
     case (addr_hold)
       ADDR_CTRL:          read_data = config_word(pending_config);

@@ -53,6 +53,7 @@ module thaw_lin #(
   logic [15:0]         addr_hold;
   logic [31:0]         wdata_hold;
   logic                access;
+  logic                read_load;
   logic                core_ack;
   logic [31:0]         core_rdata;
   logic [31:0]         read_data;
@@ -412,6 +413,7 @@ module thaw_lin #(
     .window_done (window_done),
     .read_data   (read_data),
     .access      (access),
+    .read_load   (read_load),
     .core_ack    (core_ack),
     .core_rdata  (core_rdata)
   );
@@ -421,6 +423,7 @@ module thaw_lin #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .access         (access),
+    .read_load      (read_load),
     .write_hold     (write_hold),
     .addr_hold      (addr_hold),
     .wdata_hold     (wdata_hold),

@@ -10,7 +10,10 @@
 # - the step size stage in the south strip, halfway between the west block's centre and slice
 #   7's ctl_mu pins, so that each half of the way is about 300 um;
 # - the threshold stage in the north strip, at the middle of the monitors' span, so that no
-#   monitor is more than about 330 um from it.
+#   monitor is more than about 330 um from it;
+# - the monitor read stage (u_csr_bank/mon_read_stage), which gathers the 16 monitors' results
+#   for the register port, beside the threshold stage, so that neither the way from the
+#   farthest monitor nor the way on to the west block runs the die's length in one cycle.
 
 proc thaw_lin_stage_members {block pattern count what} {
   set members {}
@@ -32,6 +35,11 @@ proc thaw_lin_step_stage_members {block} {
 proc thaw_lin_threshold_stage_members {block} {
   thaw_lin_stage_members $block {^threshold_stage\\\[([0-9]|[12][0-9]|3[01])\\\]} 32 \
     "threshold stage"
+}
+
+proc thaw_lin_read_stage_members {block} {
+  thaw_lin_stage_members $block {^u_csr_bank/mon_read_stage\\\[([0-9]|[12][0-9]|3[01])\\\]} 32 \
+    "monitor read stage"
 }
 
 # Places registers in columns of rows from (x, y) in um and holds them firm.
@@ -79,15 +87,19 @@ proc thaw_lin_stages_hold {} {
   set threshold_x [expr {($west_east + $core_ux) / 2.0}]
   set threshold_y [expr {$slice_y + $slice_height + 4 * $row_height}]
   thaw_lin_stage_hold_at [thaw_lin_threshold_stage_members $block] $threshold_x $threshold_y 2
+  # Its two columns start four column pitches east of the threshold stage's first.
+  set read_x [expr {$threshold_x + 3 * 1.62 + 1.62}]
+  thaw_lin_stage_hold_at [thaw_lin_read_stage_members $block] $read_x $threshold_y 2
   puts [format "register stages: step size stage held at x %.3f um, y %.3f um; threshold stage at\
-    x %.3f um, y %.3f um" $step_x $step_y $threshold_x $threshold_y]
+    x %.3f um, y %.3f um; monitor read stage at x %.3f um" $step_x $step_y $threshold_x \
+    $threshold_y $read_x]
 }
 
 proc thaw_lin_stages_release {} {
   set block [ord::get_db_block]
   set released 0
   set members [concat [thaw_lin_step_stage_members $block] \
-    [thaw_lin_threshold_stage_members $block]]
+    [thaw_lin_threshold_stage_members $block] [thaw_lin_read_stage_members $block]]
   foreach inst $members {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       error "register stages: [$inst getName] is no longer held after global placement"

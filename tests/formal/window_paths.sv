@@ -17,6 +17,7 @@ module window_paths (
 );
 
   logic        access;
+  logic        read_load;
   logic        core_ack;
   logic [31:0] core_rdata;
   logic [31:0] read_data;
@@ -79,6 +80,7 @@ module window_paths (
     .window_done (window_done),
     .read_data   (read_data),
     .access      (access),
+    .read_load   (read_load),
     .core_ack    (core_ack),
     .core_rdata  (core_rdata)
   );
@@ -88,6 +90,7 @@ module window_paths (
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .access         (access),
+    .read_load      (read_load),
     .write_hold     (write_hold),
     .addr_hold      (addr_hold),
     .wdata_hold     (wdata_hold),
