@@ -304,6 +304,15 @@ note "$mode $corner constraints: $unconstrained unconstrained endpoints"
 # Setup and hold at the slow corner, hold at the fast one. The slow corner's hold check has
 # its own reports (endpoints_hold.rpt, paths_hold.rpt).
 set sides [dict get {SS {max min} FF {min}} $corner]
+# The slack that hold must reach is 0 ps. FLAT_HOLD_TARGET_PS sets another target, for the
+# negative run (tests/checks/flat_negative.sh) only.
+set hold_target 0.0
+if {[info exists ::env(FLAT_HOLD_TARGET_PS)]} {
+  set hold_target $::env(FLAT_HOLD_TARGET_PS)
+  if {![string is double -strict $hold_target]} {
+    error "flat timing: FLAT_HOLD_TARGET_PS is not a number: $hold_target"
+  }
+}
 foreach side $sides {
   set check [dict get {max setup min hold} $side]
   set suffix [expr {$side eq [lindex $sides 0] ? "" : "_$check"}]
@@ -354,8 +363,10 @@ foreach side $sides {
   dict for {group slack} $groups {
     note [format "%s %s %s group %s: worst slack %.1f ps" $mode $corner $check $group $slack]
   }
-  verdict [expr {$worst >= 0}] [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps, %d violating endpoints" \
-    $mode $corner $check $worst $tns $violating]
+  set target [expr {$check eq "hold" ? $hold_target : 0.0}]
+  verdict [expr {$worst >= $target}] [format \
+    "%s %s %s: worst slack %.1f ps, TNS %.1f ps, %d violating endpoints%s" $mode $corner $check \
+    $worst $tns $violating [expr {$target != 0 ? [format ", target %.1f ps" $target] : ""}]]
 }
 
 # CLOCK TREE

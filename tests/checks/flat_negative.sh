@@ -137,6 +137,14 @@ awk '
   !renamed && /^ *[A-Za-z0-9]+_ASAP7_75t_(L|SL) .*\(\./ { sub(/_ASAP7_75t_/, "_UNKNOWN_"); renamed = 1 }
   { print }' "$slice_netlist" > "$work/inputs/black_box.v"
 
+# The top with every hold delay cell swapped for a BUFx2 of the same threshold voltage, whose
+# pins have the same names, so the parasitics still annotate: the hold repair is undone.
+sed -E 's/\bHB1xp67_ASAP7_75t_(L|SL|R)\b/BUFx2_ASAP7_75t_\1/g' "$top_netlist" > "$work/inputs/hold_cells_fast.v"
+if cmp -s "$top_netlist" "$work/inputs/hold_cells_fast.v"; then
+  echo "FAIL flat negative: no hold delay cell in $top_netlist"
+  exit 1
+fi
+
 for list in slice_net_removed slice_port_removed; do
   if [ ! -s "$work/inputs/$list.txt" ]; then
     echo "FAIL flat negative: found no net to remove for $list"
@@ -169,6 +177,9 @@ expect clock_cut 2 "u_slice_3 not connected" \
 expect clock_cut_extracted 1 "FAIL func FF clocks: [1-9]" \
   flat clock_cut_extracted "$good_slice" "$work/inputs/clock_cut.v,$work/inputs/clock_cut.spef"
 
+expect hold_undone_FF 1 "FAIL func FF hold: worst slack -" \
+  flat hold_undone_FF "$good_slice" "$work/inputs/hold_cells_fast.v,$top_spef"
+
 # LIMITS
 # The good data, judged once against limits that it meets and once against a skew limit
 # that it misses.
@@ -176,6 +187,11 @@ expect loose_limits ran "PASS func FF clk skew" \
   flat_limits 1e9 1e9 loose_limits "$good_slice" "$good_top"
 expect tight_skew 1 "FAIL func FF clk skew" \
   flat_limits 1e9 0.001 tight_skew "$good_slice" "$good_top"
+# Hold at SS, which the undone hold repair above still meets (run-15: +9.2 ps against +11.1 ps),
+# judged against a target that it misses.
+expect tight_hold_SS 1 "FAIL func SS hold: worst slack [0-9.]+ ps, .*target 1000000.0 ps" \
+  env FLAT_HOLD_TARGET_PS=1e6 scripts/flat_timing.sh -o "$work/tight_hold_SS" -m func -c SS \
+  "$good_slice" "$good_top"
 
 if [ $failures -ne 0 ]; then
   echo "FAIL flat negative: $failures cases did not fail as expected"

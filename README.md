@@ -173,8 +173,10 @@ runs/closure.rst with their causes. Beside them:
 - The top's global route keeps more of M6 (10% in place of 25%) to end without overflow, and
   its detailed route stops after 34 iterations.
 - `make flat-timing` times hold at SS as well as at FF since run-15 (run-15 by hand: +11.1 ps at
-  SS). No bad input has been run against its setup or hold verdicts; the setup verdict has
-  failed on real data (run-15).
+  SS). `make flat-selftest` runs its hold verdict on a bad input: run-15's top with every hold
+  delay cell swapped for a BUFx2 fails hold at FF (-6.4 ps) but still meets it at SS (+9.2 ps),
+  so the SS hold verdict is seen to fail only against a target that it misses. No bad input has
+  been run against the setup verdict, which has failed on real data (run-15).
 - The slice's utilisation is 57.4%, 5.4 points over the plan's 52%, inside its outline.
 - Two slice mutants survive, gates stuck open on registers that are always reloaded before
   use, and three at the top that no port can observe (runs/trial_netlist.rst, and the bench's
