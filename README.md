@@ -192,9 +192,9 @@ runs/closure.rst with their causes. Beside them:
 - Two ECO changes came after run-15 and have not run in an ECO round: the retry's rerouted nets
   above (commit f307639), and capture skew on clock leaves that also carry a dummy load of the
   tree builder (commit 5f45e7b; run-15's worst leaves, on `u_csr_access/rdata_clk`, carry one
-  and were passed over). The capture skew step also left the window's
-  `clkbuf_1_0__f_u_window/hi_clk` unreported in run-15 (12 flops, no dummy load); that is not
-  explained.
+  and were passed over). A diagnostic session on run-15's routed database also left the
+  window's `clkbuf_1_0__f_u_window/hi_clk` unreported (12 flops, no dummy load), although
+  run-15's own first round reported and padded it; why the two differ is not explained.
 - No `make signoff` from an empty build folder has ended yet. One started at commit 1e8c2b3
   rebuilt the slice and signed it off again (`SIGNOFF PASS`, 28 checks, figures within 2% of
   run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW), and its top was stopped (run-8). Run-9 ran
