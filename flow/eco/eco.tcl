@@ -379,6 +379,193 @@ if {$step eq "extract"} {
   exit
 }
 
+# DRIVER UPSIZING FOR SLEW
+# The design rule repair below times the nets that it adds with wire load models (EST-0027:
+# the extracted parasitics cover only the nets that stood when they were read), so a buffer
+# that it puts beside a driver seems to mend the net, while in fact it drives the whole wire:
+# in run-15's first round two BUFx4f beside u_csr_bank/_3081_ took setup from -60.0 ps to
+# -144.8 ps, and the far one's input stayed at 382 ps of slew. A net whose driver can be sized
+# keeps its wire and its extracted parasitics, and the timer sees the new drive at once. So
+# each net with a pin over its slew limit first has its driver swapped for the smallest cell of
+# the same function and threshold voltage, free to use, that brings every such pin of the net
+# within the repair's margin, or failing that, for the one that gives the lowest slew. Three
+# passes take up the inputs of the larger drivers. The design rule repair then sees only what
+# sizing could not mend. Drivers that are ports, macros or clock cells are left alone.
+
+# Pins over their slew limit, with their limits in ps, from the timer's report. A line that
+# the parser does not know stops the session.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  if {[catch {report_check_types -max_slew -violators -digits 1} message]} {
+    sta::redirect_string_end
+    error $message
+  }
+  set report [sta::redirect_string_end]
+  set violators {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      dict set violators $pin $limit
+    } elseif {[string trim $line] eq "" || [regexp {^max slew$} $line] ||
+              [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+    } else {
+      error "ECO: unread line in the slew report: $line"
+    }
+  }
+  return $violators
+}
+
+# The kit's cells of the same function and threshold voltage as a cell, by name (an ASAP7 name
+# is the function, x and the drive, then the library and the threshold voltage), each with
+# its area, larger than the cell and free to use.
+proc eco_larger_equivalents {ref} {
+  if {![regexp {^(.*?)x([0-9]+f?)_ASAP7_75t_(L|SL)$} $ref -> base drive vt]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$ref] 0] area]
+  set ports [lsort -unique [lmap port [get_lib_pins */$ref/*] {get_name $port}]]
+  set found {}
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {[dict exists $found $name] || ![eco_usable $cell]} continue
+    if {![regexp {^(.*?)x([0-9]+f?)_ASAP7_75t_(L|SL)$} $name -> other_base other_drive other_vt] ||
+        $other_base ne $base || $other_vt ne $vt} continue
+    if {[lsort -unique [lmap port [get_lib_pins */$name/*] {get_name $port}]] ne $ports} continue
+    set candidate_area [get_property $cell area]
+    if {$candidate_area <= $area} continue
+    dict set found $name $candidate_area
+  }
+  set candidates {}
+  dict for {name candidate_area} $found {
+    lappend candidates [list $candidate_area $name]
+  }
+  return [lsort -real -index 0 $candidates]
+}
+
+proc eco_usable {lib_cell} {
+  set name [get_name $lib_cell]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "ECO: no slew at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc eco_upsize_slew_drivers {channel} {
+  set margin [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
+  set resized 0
+  set short 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violators [eco_slew_violators]
+    if {![dict size $violators]} break
+    # Violating load pins by driver, each with its limit.
+    set drivers {}
+    dict for {name limit} $violators {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+      set inst [get_cells -of_objects $driver]
+      set cell [get_lib_cells -of_objects $inst]
+      set ref [get_name $cell]
+      if {[regexp {^(lin_slice|fakeram|ICG|DFF|SDF|DHL|DLL)} $ref] ||
+          [string match clk* [get_name $inst]] || [string match clknet* [get_name $net]]} continue
+      dict lappend drivers [get_full_name $inst] [list $pin $limit]
+    }
+    dict for {inst_name loads} $drivers {
+      set inst [get_cells $inst_name]
+      set cell [get_lib_cells -of_objects $inst]
+      set ref [get_name $cell]
+      set pins {}
+      set target ""
+      foreach load $loads {
+        lassign $load pin limit
+        lappend pins $pin
+        set bound [expr {$limit * $margin}]
+        if {$target eq "" || $bound < $target} {
+          set target $bound
+        }
+      }
+      set before [eco_worst_slew $pins]
+      set candidates [eco_larger_equivalents $ref]
+      set best $ref
+      set best_slew $before
+      foreach candidate [lsort -real -index 0 $candidates] {
+        set name [lindex $candidate 1]
+        replace_cell $inst [lindex [get_lib_cells */$name] 0]
+        set slew [eco_worst_slew $pins]
+        if {$slew < $best_slew} {
+          set best $name
+          set best_slew $slew
+        }
+        if {$slew <= $target} break
+      }
+      if {$best ne [get_name [get_lib_cells -of_objects $inst]]} {
+        replace_cell $inst [lindex [get_lib_cells */$best] 0]
+      }
+      if {$best ne $ref} {
+        incr resized
+        if {$best_slew > $target} {
+          incr short
+        }
+        puts $channel [format "  slew pass %d: %s %s -> %s, worst slew %.1f -> %.1f ps (target %.1f)" \
+          $pass $inst_name $ref $best $before $best_slew $target]
+      }
+    }
+  }
+  # A slice input pin (limit 100 ps) at the end of a long wire stays over its limit with any
+  # driver: in run-15's data, wire9384 (BUFx10) into u_slice_3/ctl_update gave 132.2 ps, and
+  # 123.4 ps as a BUFx24. Such a pin gets a buffer of its own beside it, in the strip outside
+  # the slice's edge, so that only a short wire is left to the pin. The long wire then ends at
+  # the buffer's input, whose limit is 320 ps.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_buffers 0
+  dict for {name limit} [eco_slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set inst [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $inst] name] ne "lin_slice"} continue
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    set iterm [$db_inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL"} {
+      error "ECO: no database pin for $name"
+    }
+    set pin_box [$iterm getBBox]
+    set inst_box [$db_inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set middle_y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2.0 / $dbu}]
+    set y [expr {$pin_y < $middle_y ? [$inst_box yMin] / double($dbu) - 1.0 : \
+      [$inst_box yMax] / double($dbu) + 1.0}]
+    set net [get_nets -of_objects $pin]
+    incr pin_buffers
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -net $net \
+      -load_pins $pin -location [list $x $y] -buffer_name eco_pin_buffer_$pin_buffers \
+      -net_name eco_pin_net_$pin_buffers
+    puts $channel [format "  slice pin buffer: %s (%.1f ps limit) at x %.2f um, y %.2f um" $name \
+      $limit $x $y]
+  }
+  set left [dict size [eco_slew_violators]]
+  puts $channel "driver upsizing: $resized drivers resized, $short of them still short of their\
+    target; $pin_buffers slice pins buffered; $left pins over their slew limit left for the\
+    design rule repair"
+  flush $channel
+}
+
 if {$step eq "check"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/eco_check.spef
@@ -459,7 +646,16 @@ foreach pattern {*/BUFx2_ASAP7_75t_L */BUFx2_ASAP7_75t_SL */BUFx3_ASAP7_75t_L */
   lappend weak_buffers {*}$cells
 }
 set_dont_use $weak_buffers
+eco_upsize_slew_drivers $channel
+# What sizing and the slice pins' buffers leave over its limit goes to the design rule repair,
+# which then works to the limits themselves: with the ECO's 10% margin, run-15's first round
+# (after upsizing, in a diagnostic session) still found 42 nets and added 71 buffers, most of
+# them on nets that met their limits, each such buffer beside its driver.
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN) 0
 repair_design_helper
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
 unset_dont_use $weak_buffers
 repair_timing_helper -setup
 set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
