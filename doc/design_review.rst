@@ -220,3 +220,17 @@ Found in closure
        stays a qualified one. Run-17 is the first layout with it.
      - run-13's ECO report; run-15 sign-off and flat timing; run-17
 
+   * - C4
+     - The monitors do not stand above their slices, as the plan draws them. In run-17 the
+       cells of column 0's two monitors lay at x 61 to 271 um, east of slice 0 (x 22.5 to
+       99.4 um), whose ``out_error`` pins the squarers take unregistered on its north edge;
+       the squarer of ``g_column[0].g_channel[0]`` missed setup by 108.0 ps at placement and
+       by 118.3 ps once routed. Run-15 had the same drift (medians 167 and 165 um against 190
+       and 198 um) with a smaller miss (-19.1 ps before its ECO).
+     - medium
+     - Not fixed. Two tries on run-17's floorplan failed: an inclusive region per column in
+       the north strip made global placement diverge (GPL-0307, also with a step coefficient
+       of 1.03), and mapping each column's monitor cells that lay in the north strip after
+       global placement onto their column left the squarer's registers and the top-level
+       buffers behind it where they were (-216.2 ps at placement).
+     - run-17 placement and ECO reports; the scratch placements

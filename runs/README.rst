@@ -239,6 +239,26 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - as run-14
      - 8,761.5 die
      - closure.rst
+   * - run-17
+     - ``lin_slice``
+     - slice built from an empty build folder (``make lin_slice-abstract`` at b9b3f51), signed off in run-17's ``make signoff`` at 81ea94d (PASS, 28 checks)
+     - +23.1 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (deck)
+     - 8,761.5 die
+     - closure.rst
+   * - run-17
+     - ``thaw_lin``
+     - top with the monitor read stage (939f2f3) to the route in the same build folder, then ``make signoff`` again at 81ea94d from the ECO stage (driver sizing); in the ECO's first round when this was written
+     - -108.0 (placement), -45.5 (clock tree), -22.5 (global route, estimated), -118.3 (extracted, before the ECO), -63.2 (after round 1's repair, estimated)
+     - -969.1 (placement), -44.8 (global route, estimated)
+     - -13.8 (placement, before repair), +12.7 (global route, estimated), -27.2 (extracted, before the ECO)
+     - 0
+     - 0 (router, before the ECO)
+     - 94,148 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads

@@ -12,9 +12,10 @@ monitors and an asynchronous register port.
 
 The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS`. It was
 signed off on run-2's layout, again at the limits fixed at RTL freeze (commit 5526055), and
-again in three builds from an empty build folder: run-11 (commit ac2ea9e: setup +21.7 ps, hold
-+7.6 ps, 54.01 mW), run-13 (7097879: +21.0 ps, +7.9 ps, 54.012 mW) and run-14 (26c4dc8:
-+23.1 ps, +7.9 ps, 54.013 mW).
+again in four builds from an empty build folder: run-11 (commit ac2ea9e: setup +21.7 ps, hold
++7.6 ps, 54.01 mW), run-13 (7097879: +21.0 ps, +7.9 ps, 54.012 mW), run-14 (26c4dc8:
++23.1 ps, +7.9 ps, 54.013 mW) and run-17 (built at b9b3f51, signed off in run-17's
+`make signoff` at 81ea94d: the same figures as run-14).
 
 The top is **not signed off**. Before run-15, the last top sign-off was run-9's (runs/closure.rst, commit
 740284a with its ECO stage at e11a079): 26 checks pass, among them hold in every mode and
@@ -41,11 +42,18 @@ and `core_rst_n` into the staging registers, both into west block registers whos
 80 to 88 ps before the launching ones. Its sign-off ends in `SIGNOFF OPEN`: 26 checks pass,
 among them hold in every mode and corner (+9.6 ps), clocks, routing, LVS, IR drop and the
 deck, and two fail, both listed in `signoff/pending`: setup (-118.5 ps at SS on 3 endpoints,
-all the register port's read data from the monitors; doc/design_review.rst, item C3, open)
+all the register port's read data from the monitors; doc/design_review.rst, item C3)
 and slew (2 pins). The ECO made that
 class worse (-60.0 ps before it): its design rule repair put its buffers at the drivers of
 the read multiplexer's long nets, and both slew pins are such buffers' inputs
-(runs/closure.rst, run-15). **The top is not signed off.** The sign-off figures of the top rest
+(runs/closure.rst, run-15). Commit 939f2f3 answers that class in the RTL: the register port
+reads a monitor's result through a register stage in the middle of the north strip, one clk
+edge later (item C3). Run-17, built from an empty build folder with that RTL, misses there
+before its ECO on one bit by 11.2 ps (run-15: 60.0 ps), but one monitor's squarer misses by
+118.3 ps: the monitors of column 0 stand east of their slice, far from the `out_error` pins
+of slice 0 that the squarer takes unregistered (item C4, open). Run-17's ECO, the first with
+the driver sizing of commit 81ea94d, was still running when this was written.
+**The top is not signed off.** The sign-off figures of the top rest
 on the slice's Liberty view, and every figure that involves the SRAMs rests on their
 typical-only view, so both are estimates; the flat run times both levels from their own
 parasitics.
@@ -161,9 +169,15 @@ runs/closure.rst with their causes. Beside them:
   run-7's second round took setup from -35.1 to -103.7 ps that way, run-13's first round the
   window's command from meeting setup to -69.8 ps (four BUFx2), and run-15's first round the
   register port's read data from -60.0 to -144.8 ps (two BUFx4f side by side; commit 198850c
-  had barred BUFx2 and BUFx3 from the repair). The flow's estimate of long wires before
-  routing, and a design rule repair in the ECO that sees the wires' geometry, are the places
-  to fix it; neither is done.
+  had barred BUFx2 and BUFx3 from the repair). Since commit 81ea94d the ECO first sizes the
+  drivers of the nets over their slew limits (the extracted parasitics stay valid) and gives
+  each slice input pin still over its 100 ps limit a buffer beside it, and the design rule
+  repair then works to the limits, without margin, on what is left: on run-15's first-round
+  data 25 slew pins fell to 4 and the repair added 7 buffers in 4 nets (99 in 52 before), and
+  in run-17's first round 19 pins fell to 3 and it added 4 buffers in 3 nets. Nets whose slew
+  comes from the wire itself stay over: a wire across the slice row has no row for a
+  repeater (run-15's `place7350/A`: 447.9 ps, 361.1 ps behind a BUFx24). The flow's estimate of
+  long wires before routing is not changed.
 - The ECO's repair times the nets that it adds without parasitics (EST-0027) until the next
   round extracts them. Estimating those nets from placement beside the extracted ones was
   tried and stopped in the installed OpenROAD (EST-0104, then GRT-0703 in its incremental
@@ -187,14 +201,19 @@ runs/closure.rst with their causes. Beside them:
   the specification states the drop, so both grids are judged at the higher load.
 - A repair session of the ECO that stops is taken once more with a site of padding around the
   round's new cells, and with the wires of the nets on the pins that the stopped route named in
-  DRT-1231 removed (run-10's second round stopped so). The retry has not yet run in any build;
-  the lookup of the named pins was tried on run-10's log and run-9's database only.
-- Two ECO changes came after run-15 and have not run in an ECO round: the retry's rerouted nets
-  above (commit f307639), and capture skew on clock leaves that also carry a dummy load of the
-  tree builder (commit 5f45e7b; run-15's worst leaves, on `u_csr_access/rdata_clk`, carry one
-  and were passed over). A diagnostic session on run-15's routed database also left the
-  window's `clkbuf_1_0__f_u_window/hi_clk` unreported (12 flops, no dummy load), although
-  run-15's own first round reported and padded it; why the two differ is not explained.
+  DRT-1231 removed (run-10's second round stopped so; commit f307639). The retry has not yet
+  run in any build; the lookup of the named pins was tried on run-10's log and run-9's
+  database only.
+- Capture skew takes clock leaves that also carry a dummy load of the tree builder since commit
+  5f45e7b; run-17's first round ran with it (3 pads). A diagnostic session on run-15's routed
+  database left the window's `clkbuf_1_0__f_u_window/hi_clk` unreported (12 flops, no dummy
+  load), although run-15's own first round reported and padded it; why the two differ is not
+  explained.
+- Column 0's monitors stand east of slice 0 (design review C4). An inclusive region for each
+  column's monitors made global placement diverge (GPL-0307), and moving the monitor cells
+  that lay in the north strip onto their column after global placement made the squarer worse
+  (-216.2 ps at placement); both were scratch placements on run-17's floorplan and are not in
+  the flow.
 - No `make signoff` from an empty build folder has ended yet. One started at commit 1e8c2b3
   rebuilt the slice and signed it off again (`SIGNOFF PASS`, 28 checks, figures within 2% of
   run-2's: setup +22.4 ps, hold +8.1 ps, 54.0 mW), and its top was stopped (run-8). Run-9 ran
@@ -209,7 +228,9 @@ runs/closure.rst with their causes. Beside them:
   the flow changed. Run-15 then built only the top, in run-14's build folder at 198850c, and
   its make was stopped and taken up again by hand after the top's detailed route
   (runs/closure.rst, run-15): its sign-off is `SIGNOFF OPEN`, and it is not the clean run that
-  closure asks for. Run `make signoff` without `-j`: a
+  closure asks for. Run-17 started from an empty build folder, but its make was stopped after
+  the top's detailed route and started again at a later commit, whose only changed stage input
+  was the ECO script, so it is not one `make signoff` at one commit either. Run `make signoff` without `-j`: a
   `-j` handed down would reach the flow's own make (a first try stopped in the slice's I/O
   placement).
 - Two builds of the same slice inputs on the same 8 threads (run-11 and run-13) did not repeat
