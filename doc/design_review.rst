@@ -228,9 +228,14 @@ Found in closure
        by 118.3 ps once routed. Run-15 had the same drift (medians 167 and 165 um against 190
        and 198 um) with a smaller miss (-19.1 ps before its ECO).
      - medium
-     - Not fixed. Two tries on run-17's floorplan failed: an inclusive region per column in
-       the north strip made global placement diverge (GPL-0307, also with a step coefficient
-       of 1.03), and mapping each column's monitor cells that lay in the north strip after
-       global placement onto their column left the squarer's registers and the top-level
-       buffers behind it where they were (-216.2 ps at placement).
-     - run-17 placement and ECO reports; the scratch placements
+     - Two tries on run-17's floorplan to hold the monitors over their slices failed: an
+       inclusive region per column in the north strip made global placement diverge
+       (GPL-0307, also with a step coefficient of 1.03), and mapping each column's monitor
+       cells that lay in the north strip after global placement onto their column left the
+       squarer's registers and the top-level buffers behind it where they were (-216.2 ps at
+       placement). In the RTL, each monitor now takes the error and the block window into a
+       register stage at its input, so the path from the slice no longer passes the squarer
+       in the same cycle. The sum holds the same samples, and MON_RESULT is latched at edge
+       B+11 in place of B+10 (a stand-alone simulation of the monitor shows the one-edge
+       shift); the bench's reads allow edges B+1 to B+40. No layout has been built with it.
+     - run-17 placement and ECO reports; the scratch placements; the bench
