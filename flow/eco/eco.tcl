@@ -657,7 +657,20 @@ repair_design_helper
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
 unset_dont_use $weak_buffers
-repair_timing_helper -setup
+# The setup repair rebuffers along the nets' global routes. In run-17's second round it stopped
+# with RSZ-0074 (no tree from the global route of g_column[0].g_channel[0].u_monitor/_0646_),
+# and so did the round's retry. A setup repair that stops is taken once more without
+# buffering (sizing, swaps and cloning only); if that stops too, the round goes on to the hold
+# repair. Each stop is written to the round's report.
+if {[catch {repair_timing_helper -setup} message]} {
+  puts $channel "setup repair stopped: [string trim $message]; taken again without buffering"
+  flush $channel
+  if {[catch {repair_timing_helper -setup -skip_buffering} message]} {
+    puts $channel "setup repair without buffering stopped: [string trim $message]; no setup repair\
+      in this round"
+    flush $channel
+  }
+}
 set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 5
