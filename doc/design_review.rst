@@ -228,14 +228,16 @@ Found in closure
        by 118.3 ps once routed. Run-15 had the same drift (medians 167 and 165 um against 190
        and 198 um) with a smaller miss (-19.1 ps before its ECO).
      - medium
-     - Two tries on run-17's floorplan to hold the monitors over their slices failed: an
-       inclusive region per column in the north strip made global placement diverge
-       (GPL-0307, also with a step coefficient of 1.03), and mapping each column's monitor
-       cells that lay in the north strip after global placement onto their column left the
-       squarer's registers and the top-level buffers behind it where they were (-216.2 ps at
-       placement). In the RTL, each monitor now takes the error and the block window into a
-       register stage at its input, so the path from the slice no longer passes the squarer
-       in the same cycle. The sum holds the same samples, and MON_RESULT is latched at edge
-       B+11 in place of B+10 (a stand-alone simulation of the monitor shows the one-edge
-       shift); the bench's reads allow edges B+1 to B+40. No layout has been built with it.
-     - run-17 placement and ECO reports; the scratch placements; the bench
+     - Not fixed. Four tries, each a scratch placement from run-17's synthesis and floorplan
+       (run-17's own RTL placed there at -108.0 ps, as in run-17), failed:
+
+       - an inclusive region per column in the north strip made global placement diverge
+         (GPL-0307, also with a step coefficient of 1.03);
+       - mapping each column's monitor cells that lay in the north strip after global
+         placement onto their column left the squarer's registers and the top-level buffers
+         behind it where they were (-216.2 ps);
+       - a register stage on the error at each monitor's input (commit f6cbe4f) placed at
+         -167.6 ps, the squarer itself, from that stage to ``square``, now spread along the
+         strip; it was reverted;
+       - with that stage, a north strip of 14 um in place of 12 um placed at -464.2 ps.
+     - run-17 placement and ECO reports; the scratch placements

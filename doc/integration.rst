@@ -276,14 +276,12 @@ Open items
 
 The top's figures in the sections above that name run-9 come from RTL before commits ac2ea9e,
 e19ff06 and 0b0b2ca: one register stage on the step sizes to the slices, one on MON_THRESHOLD to
-the monitors, and two-cycle paths for the window's command fields and read data (a window
-command now completes seven clk edges after its start, in place of five). Run-15 is the first
-sign-off of that RTL. Since commit 939f2f3 the register port reads the monitors' results
-through a register stage and performs each access one clk edge later, and since the commit
-that follows run-17 each monitor takes the error into a register stage at its input, so a
-block's MON_RESULT is latched at edge B+11 and a MON_THRESHOLD write performed at edge B+10 or
-earlier counts for its CONVERGED flags (the interface's table of requests that meet). No
-layout has been built with the monitors' input stage.
+the monitors (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's
+CONVERGED flags; the interface's table of requests that meet), and two-cycle paths for the
+window's command fields and read data (a window command now completes seven clk edges after
+its start, in place of five). Run-15 is the first sign-off of that RTL. Since commit 939f2f3
+the register port reads the monitors' results through a register stage and performs each
+access one clk edge later.
 
 These checks of the top fail in its latest sign-off, on run-15, and stand in the pending list
 with run-15's figures:

@@ -332,7 +332,7 @@ Meeting requests
      - stays pending and is taken at edge B+143, so a block it enables starts at sample
        B+150
    * - MON_THRESHOLD write and a block's end
-     - a write performed at edge B+10 or earlier counts for that block's CONVERGED flags,
+     - a write performed at edge B+9 or earlier counts for that block's CONVERGED flags,
        a later one for the next block's
    * - ``rst_n`` while a window command is in flight
      - the command's acknowledge completes, and initialisation then overwrites whatever the

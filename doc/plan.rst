@@ -188,12 +188,10 @@ Convergence monitors
 
 For each channel the top sums ``e^2`` over every sample of a block, accepted or not, in 32
 bits that saturate at 2^32 - 1. When the block ends the sum is latched into the channel's
-MON_RESULT register at edge B+11, the channel's CONVERGED flag is set to
+MON_RESULT register at edge B+10, the channel's CONVERGED flag is set to
 ``MON_RESULT < MON_THRESHOLD`` one edge later, and the sum restarts from zero for the next
 block. MON_THRESHOLD reaches the monitors through one register stage at the top, so a
-MON_THRESHOLD write performed at edge B+10 or earlier counts for the block. Each monitor
-takes the error and the block window into a register stage at its input first (design review
-C4), which puts the latch one edge later than without it (B+10). Both hold their values while adaptation is stopped.
+MON_THRESHOLD write performed at edge B+9 or earlier counts for the block. Both hold their values while adaptation is stopped.
 
 Pipeline
 --------

@@ -10,9 +10,6 @@ module convergence_monitor (
   output logic        converged
 );
 
-  logic        error_clk;
-  logic [11:0] error_stage;
-  logic        window_stage;   // window, one edge later, beside error_stage
   logic        square_clk;
   logic        sum_clk;
   logic        result_clk;
@@ -33,35 +30,10 @@ module convergence_monitor (
   logic [31:0] block_sum;
   logic        result_fresh;   // result was latched on the last edge
 
-  // INPUT STAGE
-  // The error comes from the slice's error stage across the top unregistered, and the squarer
-  // behind it takes most of a cycle: with the monitor placed away from its slice the path
-  // missed setup by 118.3 ps in run-17 (design review C4). The error and the window are taken
-  // into a register stage first, and everything behind it follows one edge later: the sum of
-  // a block holds the same samples, and MON_RESULT is latched at edge B+11.
-  clock_gate u_error_gate (
-    .clk     (clk),
-    .en      (window),
-    .test_en (scan_en),
-    .gclk    (error_clk)
-  );
-
-  always_ff @(posedge error_clk) begin
-    error_stage <= error;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_stage <= 1'b0;
-    end else begin
-      window_stage <= window;
-    end
-  end
-
   // SQUARE
   clock_gate u_square_gate (
     .clk     (clk),
-    .en      (window_stage),
+    .en      (window),
     .test_en (scan_en),
     .gclk    (square_clk)
   );
@@ -69,7 +41,7 @@ module convergence_monitor (
   // The square is summed from twelve rows, row i being magnitude bit i times
   // {magnitude[11:i+1], 2'b01} at weight 2^2i. This needs about half the partial products
   // of a 12 x 12 multiplier.
-  assign magnitude = error_stage[11] ? 12'(-error_stage) : error_stage;
+  assign magnitude = error[11] ? 12'(-error) : error;
 
   always_comb begin
     square_next = '0;
@@ -88,7 +60,7 @@ module convergence_monitor (
       square_window <= 1'b0;
       sum_window <= 1'b0;
     end else begin
-      square_window <= window_stage;
+      square_window <= window;
       sum_window <= square_window;
     end
   end

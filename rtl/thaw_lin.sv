@@ -470,9 +470,9 @@ module thaw_lin #(
   // the middle of the north strip through global placement (flow/thaw_lin/stages.tcl), so that
   // the comparator in each monitor sees only the stage's half of the broadcast: after run-10's
   // first ECO round the broadcast from the register block took 438 ps before the comparator's
-  // 425 ps, and missed setup by 68.6 ps. CONVERGED compares MON_RESULT, latched at edge B+11
-  // behind each monitor's input stage, with the stage's value on the next edge, so a
-  // MON_THRESHOLD write performed at edge B+10 or earlier counts for the block.
+  // 425 ps, and missed setup by 68.6 ps. CONVERGED compares MON_RESULT, latched at edge B+10,
+  // with the stage's value on the next edge, so a MON_THRESHOLD write performed at edge B+9 or
+  // earlier counts for the block.
   always_ff @(posedge clk) begin
     threshold_stage <= threshold;
   end

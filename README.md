@@ -51,8 +51,8 @@ reads a monitor's result through a register stage in the middle of the north str
 edge later (item C3). Run-17, built from an empty build folder with that RTL, misses there
 before its ECO on one bit by 11.2 ps (run-15: 60.0 ps), but one monitor's squarer misses by
 118.3 ps: the monitors of column 0 stand east of their slice, far from the `out_error` pins
-of slice 0 that the squarer takes unregistered (item C4, open). Run-17's ECO, the first with
-the driver sizing of commit 81ea94d, was still running when this was written.
+of slice 0 that the squarer takes unregistered (item C4, open). A register stage at each
+monitor's input (commit f6cbe4f) placed worse, -167.6 ps against -108.0 ps, and was reverted.
 **The top is not signed off.** The sign-off figures of the top rest
 on the slice's Liberty view, and every figure that involves the SRAMs rests on their
 typical-only view, so both are estimates; the flat run times both levels from their own
@@ -209,7 +209,10 @@ runs/closure.rst with their causes. Beside them:
   database left the window's `clkbuf_1_0__f_u_window/hi_clk` unreported (12 flops, no dummy
   load), although run-15's own first round reported and padded it; why the two differ is not
   explained.
-- Column 0's monitors stand east of slice 0 (design review C4). An inclusive region for each
+- Column 0's monitors stand east of slice 0 (design review C4). A register stage at each
+  monitor's input (commit f6cbe4f, reverted) left the squarer itself spread along the strip:
+  -167.6 ps at placement against -108.0 ps without it, in the same scratch build. A north
+  strip of 14 um in place of 12 um placed at -464.2 ps with that stage. An inclusive region for each
   column's monitors made global placement diverge (GPL-0307), and moving the monitor cells
   that lay in the north strip onto their column after global placement made the squarer worse
   (-216.2 ps at placement); both were scratch placements on run-17's floorplan and are not in
