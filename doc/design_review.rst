@@ -217,8 +217,9 @@ Found in closure
        edge after the synchronised request rises, and the stage loads on that edge, more than
        two clk periods after the held address is launched (the functional SDC's bound from
        reg_clk to clk). Its clock gate's enable is the synchronised request, so the crossing
-       stays a qualified one. Run-17 is the first layout with it.
-     - run-13's ECO report; run-15 sign-off and flat timing; run-17
+       stays a qualified one. Run-17, the first layout with it, meets setup on this class
+       at sign-off (one bit had missed by 11.2 ps before the ECO).
+     - run-13's ECO report; run-15 sign-off and flat timing; run-17 sign-off
 
    * - C4
      - The monitors do not stand above their slices, as the plan draws them. In run-17 the

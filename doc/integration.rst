@@ -8,11 +8,12 @@ block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register 
 ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
 The slice is signed off. ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
-limits fixed at RTL freeze, and again in three builds from an empty build folder (run-11,
-run-13 and run-14). The top is **not signed off**. Its latest sign-off, on run-15 (commit
-198850c on run-14's slice), passes 26 checks and leaves setup (-118.5 ps at SS on 3
-endpoints, the register port's read data from the monitors) and slew (2 pins) open, and the
-flat timing of both levels misses setup on the same paths. Figures below that name run-9 are
+limits fixed at RTL freeze, and again in four builds from an empty build folder (run-11,
+run-13, run-14 and run-17). The top is **not signed off**. Its latest sign-off, on run-17
+(the current RTL; runs/closure.rst says how its ECO stage ended), passes 26 checks and leaves
+setup open (-112.1 ps at SS on 22 endpoints, one monitor's squarer from slice 0's
+``out_error``), with no pin over a slew or capacitance limit, and the flat timing of both
+levels misses setup on the same paths (-115.3 ps). Figures below that name run-9 are
 from the RTL before the window's two-cycle paths and the step size and threshold stages, and
 are not yet refreshed; the hand-off views and the slice budgets are run-15's
 (see `Open items`_). Every figure below names the run that made it, and figures that rest on

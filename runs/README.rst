@@ -251,12 +251,12 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-17
      - ``thaw_lin``
-     - top with the monitor read stage (939f2f3) to the route in the same build folder, then ``make signoff`` again at 81ea94d from the ECO stage (driver sizing); in the ECO's first round when this was written
-     - -108.0 (placement), -45.5 (clock tree), -22.5 (global route, estimated), -118.3 (extracted, before the ECO), -63.2 (after round 1's repair, estimated)
-     - -969.1 (placement), -44.8 (global route, estimated)
-     - -13.8 (placement, before repair), +12.7 (global route, estimated), -27.2 (extracted, before the ECO)
+     - top with the monitor read stage (939f2f3) to the route in the same build folder, then ``make signoff`` again at 81ea94d from the ECO stage (driver sizing); round 2 stopped (RSZ-0074), round 1's database taken as the ECO's output by hand; sign-off FAIL (slack open, electrical's stale pending row, record), 26 checks pass; flat timing -115.3
+     - -108.0 (placement), -45.5 (clock tree), -22.5 (global route, estimated), -118.3 (extracted, before the ECO), -112.1 (sign-off)
+     - -969.1 (placement), -44.8 (global route, estimated), -1,088 (sign-off)
+     - -13.8 (placement, before repair), +12.7 (global route, estimated), -27.2 (extracted, before the ECO), +9.3 (sign-off)
      - 0
-     - 0 (router, before the ECO)
+     - 0 (router), 0 (deck)
      - 94,148 die
      - closure.rst
    * - run-12

@@ -53,6 +53,14 @@ before its ECO on one bit by 11.2 ps (run-15: 60.0 ps), but one monitor's square
 118.3 ps: the monitors of column 0 stand east of their slice, far from the `out_error` pins
 of slice 0 that the squarer takes unregistered (item C4, open). A register stage at each
 monitor's input (commit f6cbe4f) placed worse, -167.6 ps against -108.0 ps, and was reverted.
+Run-17's sign-off (runs/closure.rst) ends in `SIGNOFF FAIL` with 26 checks passing, among
+them hold in every mode and corner (+9.3 ps), clocks, routing, LVS, IR drop and the deck. No
+pin is over a slew or capacitance limit, the first top without one; the electrical check
+fails only because its pending row from run-15 had nothing left to cover (the row is
+removed). Setup stays open at -112.1 ps on that squarer's 22 bits, and the record check fails
+against run-15's recorded figures. Its ECO's second round stopped
+in its setup repair (RSZ-0074), and round 1's database was taken as the ECO's output by hand;
+commit 56210d4 lets a round go on past such a stop.
 **The top is not signed off.** The sign-off figures of the top rest
 on the slice's Liberty view, and every figure that involves the SRAMs rests on their
 typical-only view, so both are estimates; the flat run times both levels from their own
@@ -66,14 +74,15 @@ needs a reason from a report, a review finding or a failing test; ac2ea9e, e19ff
 ## Targets and results
 
 The slice's figures are from run-14 (`make signoff` from an empty build folder at commit
-26c4dc8), the top's from run-15 (commit 198850c on run-14's slice; runs/closure.rst says how
-its make was interrupted and resumed). Earlier runs' figures are in runs/README.rst. A figure
-in bold misses its target.
+26c4dc8; run-17 gave the same), the top's from run-17 (an empty build folder; the top's stages
+to its route at commit 939f2f3 and from its ECO at 81ea94d, with round 1's database taken as
+the ECO's output by hand after round 2 stopped; runs/closure.rst). Earlier runs' figures are
+in runs/README.rst. A figure in bold misses its target.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 samples per cycle | 16.0 | bench `workload` (sign-off, run-14 and run-15) |
-| Latency, pins to pins | at most 13 cycles | 11 | bench `workload` (sign-off, run-14 and run-15) |
+| Throughput | 16 samples per cycle | 16.0 | bench `workload` (sign-off, run-14 and run-17) |
+| Latency, pins to pins | at most 13 cycles | 11 | bench `workload` (sign-off, run-14 and run-17) |
 | Setup at SS, 1.0 GHz, slice | met after routing | +23.1 ps | run-14, sign-off |
 | Hold at FF, slice | met | +7.9 ps | run-14, sign-off |
 | Slice clock skew and insertion | 50 ps, 300 ps | 30.5 ps, 216.5 ps (mean at SS) | run-14, sign-off |
@@ -83,18 +92,18 @@ in bold misses its target.
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.21% | run-14, `check-layout-slice` (run in run-15) |
 | Slice utilisation | 52% | 57.4% (cells and SRAMs over the core) | run-14, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-14, `check-layout-slice` |
-| Top setup at SS after routing | met | **-118.5 ps** on 3 endpoints (the monitors' results into `u_csr_access/core_rdata`; estimate: slice Liberty view). Run-9: -51.6 ps on 10 | run-15, sign-off |
-| Top hold at FF (func), and in shift | met | +9.6 ps in both | run-15, sign-off |
-| Flat clock insertion and skew at SS | 600 ps, 100 ps | 496.2 ps, 73.7 ps (321.6 ps, 65.4 ps at FF) | run-15, `flat-timing` |
-| Flat setup at SS, flat hold at FF and SS | met | **-118.5 ps** on 3 endpoints, hold +3.1 ps at FF and +11.1 ps at SS (estimate: SRAMs at their typical view) | run-15, `flat-timing` (hold at SS run by hand after the check was extended) |
-| Top port skew, clock slew | 50 ps, 60 ps | 31.6 ps at SS; clock slew met (47.4 ps at TT) | run-15, sign-off |
-| Top slew and capacitance | Liberty limits | **2 pins** over (`u_csr_bank/wire12849/A` 411.0 ps against 320 ps), capacitance met | run-15, sign-off |
-| Top outline | at most 100,000 um2 | 94,148 um2 | run-15, sign-off |
-| Top static IR drop | 2% | 1.48% (VSS), 1.06% (VDD) (estimate: SRAMs at their typical view's figure) | run-15, sign-off |
-| Top power | | 446.1 mW at TT on the workload (estimate: slice at its own run's 54.01 mW) | run-15, sign-off |
-| Top DRC, LVS | clean | 0 router markers, 0 judged deck markers (194 of 966 windows); LVS clean | run-15, sign-off |
-| Top SLVT share, hold buffer area | at most 25%, under 10% | 17.1%, 3.24% | run-15, `check-layout-top` |
-| Scan shift, slice and top | every chain | PASS (4 x 598; 5,534, 5,534, 5,533, 5,534 and 87) | run-15, `scan-shift-*` |
+| Top setup at SS after routing | met | **-112.1 ps** on 22 endpoints (column 0's squarer, from `u_slice_0/out_error`; estimate: slice Liberty view). Run-15: -118.5 ps on 3 | run-17, sign-off |
+| Top hold at FF (func), and in shift | met | +9.3 ps in both | run-17, sign-off |
+| Flat clock insertion and skew at SS | 600 ps, 100 ps | 523.4 ps, 85.6 ps (339.2 ps, 68.8 ps at FF) | run-17, `flat-timing` |
+| Flat setup at SS, flat hold at FF and SS | met | **-115.3 ps** on 22 endpoints, hold +2.9 ps at FF and +24.5 ps at SS (estimate: SRAMs at their typical view) | run-17, `flat-timing` |
+| Top port skew, clock slew | 50 ps, 60 ps | 35.5 ps at SS; clock slew met (31.3 ps at TT) | run-17, sign-off |
+| Top slew and capacitance | Liberty limits | met in every mode and corner (worst slew 97.7 ps against 100 ps at a slice pin) | run-17, sign-off |
+| Top outline | at most 100,000 um2 | 94,148 um2 | run-17, sign-off |
+| Top static IR drop | 2% | 1.63% (VSS), 1.06% (VDD) (estimate: SRAMs at their typical view's figure) | run-17, sign-off |
+| Top power | | 446.7 mW at TT on the workload (estimate: slice at its own run's 54.01 mW) | run-17, sign-off |
+| Top DRC, LVS | clean | 0 router markers, 0 judged deck markers (194 of 966 windows); LVS clean | run-17, sign-off |
+| Top SLVT share, hold buffer area | at most 25%, under 10% | 17.6%, 3.91% | run-17, `check-layout-top` |
+| Scan shift, slice and top | every chain | PASS (4 x 598; 5,542 x 4 and 87) | run-17, `scan-shift-*` |
 | Bench coverage and mutants | 90% lines and branches, mutants | 100%, 100%, 93.3% | run-14, sign-off |
 
 ## Layout of the repository
