@@ -229,8 +229,15 @@ Found in closure
        by 118.3 ps once routed. Run-15 had the same drift (medians 167 and 165 um against 190
        and 198 um) with a smaller miss (-19.1 ps before its ECO).
      - medium
-     - Not fixed. Four tries, each a scratch placement from run-17's synthesis and floorplan
-       (run-17's own RTL placed there at -108.0 ps, as in run-17), failed:
+     - In the flow since the commit after 8b92b7c, placed but not yet routed: an inclusive
+       region for each edge column (0 and 7) holds its two monitors in the north strip over
+       its slice through global placement (``flow/thaw_lin/monitor_columns.tcl``). In a
+       scratch placement from run-17's synthesis and floorplan (run-18) the top placed at
+       -31.8 ps (TNS -51.9 ps) against run-17's -108.0 ps, with no monitor path among the
+       misses; the worst are MON_THRESHOLD's read-back into ``u_csr_access/core_rdata``
+       (-31.8 ps) and ``u_sequencer/ctl_window`` to slice 7 (-18.4 ps). Four earlier tries,
+       each a scratch placement from the same synthesis and floorplan (run-17's own RTL placed
+       there at -108.0 ps, as in run-17), failed:
 
        - an inclusive region per column in the north strip made global placement diverge
          (GPL-0307, also with a step coefficient of 1.03);
@@ -241,4 +248,4 @@ Found in closure
          -167.6 ps, the squarer itself, from that stage to ``square``, now spread along the
          strip; it was reverted;
        - with that stage, a north strip of 14 um in place of 12 um placed at -464.2 ps.
-     - run-17 placement and ECO reports; the scratch placements
+     - run-17 placement and ECO reports; the scratch placements (run-18)

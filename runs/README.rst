@@ -259,6 +259,16 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - 0 (router), 0 (deck)
      - 94,148 die
      - closure.rst
+   * - run-18
+     - ``thaw_lin``
+     - top placement only, in a scratch build on 4 threads from run-17's synthesis and slice: regions for the edge columns' monitors (run-17's RTL placed there at -108.0, as in run-17)
+     - -31.8 (placement)
+     - -51.9 (placement)
+     - -14.4 (placement, before repair)
+     - -
+     - -
+     - 94,148 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads

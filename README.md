@@ -218,7 +218,11 @@ runs/closure.rst with their causes. Beside them:
   database left the window's `clkbuf_1_0__f_u_window/hi_clk` unreported (12 flops, no dummy
   load), although run-15's own first round reported and padded it; why the two differ is not
   explained.
-- Column 0's monitors stand east of slice 0 (design review C4). A register stage at each
+- Column 0's monitors stand east of slice 0 (design review C4). Since the commit after
+  8b92b7c an inclusive region holds each edge column's monitors (columns 0 and 7) over their
+  slice through global placement; run-18, a scratch placement from run-17's synthesis and
+  floorplan on 4 threads, placed the top at -31.8 ps with no monitor path among the misses
+  (run-17: -108.0 ps). No routed layout has it yet. A register stage at each
   monitor's input (commit f6cbe4f, reverted) left the squarer itself spread along the strip:
   -167.6 ps at placement against -108.0 ps without it, in the same scratch build. A north
   strip of 14 um in place of 12 um placed at -464.2 ps with that stage. An inclusive region for each
