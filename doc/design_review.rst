@@ -235,7 +235,9 @@ Found in closure
        scratch placement from run-17's synthesis and floorplan (run-18) the top placed at
        -31.8 ps (TNS -51.9 ps) against run-17's -108.0 ps, with no monitor path among the
        misses; the worst are MON_THRESHOLD's read-back into ``u_csr_access/core_rdata``
-       (-31.8 ps) and ``u_sequencer/ctl_window`` to slice 7 (-18.4 ps). Four earlier tries,
+       (-31.8 ps) and ``u_sequencer/ctl_window`` to slice 7 (-18.4 ps). The same build met
+       setup after the clock tree (+0.9 ps) and at global route (0 ps, estimated, no
+       overflow). Four earlier tries,
        each a scratch placement from the same synthesis and floorplan (run-17's own RTL placed
        there at -108.0 ps, as in run-17), failed:
 

@@ -261,11 +261,11 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-18
      - ``thaw_lin``
-     - top placement only, in a scratch build on 4 threads from run-17's synthesis and slice: regions for the edge columns' monitors (run-17's RTL placed there at -108.0, as in run-17)
-     - -31.8 (placement)
-     - -51.9 (placement)
-     - -14.4 (placement, before repair)
-     - -
+     - top to global route in a scratch build on 4 threads from run-17's synthesis and slice: regions for the edge columns' monitors (run-17's RTL placed there at -108.0, as in run-17); clock tree skew 24.1 ps, insertion 451.3 ps at SS
+     - -31.8 (placement), +0.9 (clock tree), 0 (global route, estimated)
+     - -51.9 (placement), 0 (global route, estimated)
+     - -14.4 (placement, before repair), +15.0 (global route, estimated)
+     - 0
      - -
      - 94,148 die
      - closure.rst

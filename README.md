@@ -222,7 +222,8 @@ runs/closure.rst with their causes. Beside them:
   8b92b7c an inclusive region holds each edge column's monitors (columns 0 and 7) over their
   slice through global placement; run-18, a scratch placement from run-17's synthesis and
   floorplan on 4 threads, placed the top at -31.8 ps with no monitor path among the misses
-  (run-17: -108.0 ps). No routed layout has it yet. A register stage at each
+  (run-17: -108.0 ps), and met setup after the clock tree (+0.9 ps) and at global route (0 ps,
+  estimated, no overflow). No detailed route has been run with it. A register stage at each
   monitor's input (commit f6cbe4f, reverted) left the squarer itself spread along the strip:
   -167.6 ps at placement against -108.0 ps without it, in the same scratch build. A north
   strip of 14 um in place of 12 um placed at -464.2 ps with that stage. An inclusive region for each
