@@ -72,16 +72,20 @@ of skew over all flops and SRAM clock pins, both measured flat.
 ===================================  =================  =================  ===============
 Figure                               SS                 FF                 Run
 ===================================  =================  =================  ===============
-Flat insertion from the ``clk`` pin  513.3 ps           339.7 ps           run-9
-Flat skew over 22,213 sinks          75.9 ps            73.2 ps            run-9
-Slice clock pins (flat)              278.2 to 287.6 ps  186.6 to 195.9 ps  run-9
-Mean arrival at the port registers   446.7 ps           288.4 ps           run-9, sign-off
-Port skew of ``clk``                 38.1 ps            not recorded       run-9, sign-off
-``reg_clk`` insertion (flat)         163.9 ps           95.1 ps            run-9
+Flat insertion from the ``clk`` pin  523.4 ps           339.2 ps           run-17
+Flat skew over 22,296 sinks          85.6 ps            68.8 ps            run-17
+Slice clock pins (flat)              295.8 to 305.1 ps  192.6 to 201.8 ps  run-17
+Mean arrival at the port registers   445.1 ps           285.2 ps           run-17, sign-off
+Port skew of ``clk``                 35.5 ps            30.9 ps            run-17, sign-off
+``reg_clk`` insertion (flat)         168.0 ps           98.5 ps            run-17
 ===================================  =================  =================  ===============
 
-The mean arrival at the port registers is 345.3 ps at TT (run-9, sign-off); the flat run does
-not time TT.
+The mean arrival at the port registers is 342.7 ps at TT (run-17, sign-off); the flat run does
+not time TT. In run-17's flat run the skew splits at SS into 32.2 ps inside one slice
+(``u_slice_5``; 50 ps planned), 28.0 ps between the slices' means (20 ps planned) and up to
+52.7 ps between the top's register groups and the slices' mean (30 ps planned); the last two
+are over their planned shares while the whole stays inside 100 ps. Run-9's figures were
+513.3 ps and 75.9 ps at SS. The hand-off views are still run-15's.
 
 Port budgets
 ------------
@@ -89,8 +93,9 @@ Port budgets
 Budgets count from the mean arrival of the port's clock at the block's own registers, midway
 between early and late, at each corner. The insertion delay therefore does not consume them,
 and the chip must balance the converter's and the downconverter's clocks with that mean, which
-sign-off read at 446.7 ps at SS, 345.3 ps at TT and 288.4 ps at FF from the ``clk`` pin on
-run-9's layout. The SDC states these budgets, the same in ``func`` and ``shift``.
+sign-off read at 445.1 ps at SS, 342.7 ps at TT and 285.2 ps at FF from the ``clk`` pin on
+run-17's layout (run-9: 446.7 ps, 345.3 ps and 288.4 ps). The SDC states these budgets, the
+same in ``func`` and ``shift``.
 
 ============================================================  ===========  ======  ===
 Ports                                                         Clock        Max     Min
@@ -284,19 +289,20 @@ its start, in place of five). Run-15 is the first sign-off of that RTL. Since co
 the register port reads the monitors' results through a register stage and performs each
 access one clk edge later.
 
-These checks of the top fail in its latest sign-off, on run-15, and stand in the pending list
-with run-15's figures:
+These checks of the top fail in its latest sign-off, on run-17, and the first two stand in
+the pending list with run-17's figures:
 
-* Setup misses by 118.5 ps at SS in ``func`` on 3 endpoints, all the register port's read
-  data from the monitors (``g_column[6].g_channel[1].u_monitor/result[0]`` to
-  ``u_csr_access/core_rdata[0]``). Before the ECO the class missed by 60.0 ps; the ECO's design
-  rule repair put its buffers at the drivers of the read multiplexer's long nets. Hold is met
-  in every mode and corner (+9.6 ps).
-* Slew is over on 2 pins at SS (``u_csr_bank/wire12849/A`` 411.0 ps against 320 ps), inputs of
-  that repair's buffers. Capacitance is met.
-* The flat timing misses setup by 118.5 ps at SS on the same 3 endpoints. It meets hold in
-  both modes (+3.1 ps at FF, +11.1 ps at SS), the insertion limit (496.2 ps at
-  SS, 321.6 ps at FF) and the skew limit (73.7 ps at SS, 65.4 ps at FF).
+* Setup misses by 112.1 ps at SS in ``func`` on 22 endpoints, every one a bit of the squarer
+  of ``g_column[0].g_channel[0]``, which takes ``u_slice_0/out_error`` unregistered; column 0's
+  monitors stand east of slice 0 (the design review's item C4). Hold is met in every mode and
+  corner (+9.3 ps). Since commit f622f14 the flow holds the edge columns' monitors over their
+  slices through global placement, which met setup at global route in a scratch build
+  (run-18); no routed top has it yet.
+* The flat timing misses setup by 115.3 ps at SS on the same endpoints. It meets hold in both
+  modes (+2.9 ps at FF, +24.5 ps at SS), the insertion limit (523.4 ps at SS, 339.2 ps at FF)
+  and the skew limit (85.6 ps at SS, 68.8 ps at FF).
+* The record check fails against run-15's recorded figures (wire length and excepted
+  endpoints), since run-17 was not recorded. No pin is over a slew or capacitance limit.
 
 Beside these, the following items are open:
 
@@ -316,9 +322,10 @@ Beside these, the following items are open:
 * Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
   than the specification's (see `SRAM view`_).
 * The feed points come from the assumed bump array, not from a chip bump map.
-* No ``make signoff`` from an empty build folder has ended. Run-9's ran with the slice's stages
-  from an earlier build of the same inputs.
-* Sign-off's record holds run-2's top, so any new top layout fails it until a run that
+* No ``make signoff`` from an empty build folder has ended at one commit. Run-17 started from
+  an empty build folder, but its make was started again at a later commit after the route,
+  and its ECO's second round stopped, so its first round's database was taken by hand.
+* Sign-off's record holds run-15's top, so any new top layout fails it until a run that
   passes every other check is recorded.
 
 Not yet measured: the mean clock arrival at FF and TT on run-9's layout, the ``reg_clk`` tree
