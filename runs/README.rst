@@ -269,6 +269,26 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - 94,148 die
      - closure.rst
+   * - run-19
+     - ``lin_slice``
+     - slice built from an empty build folder in ``make signoff`` at c2ca340 and signed off there (PASS, 28 checks), and again when that make was started a second time at d008bab; the build folder was lost with the machine
+     - +23.1 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (deck)
+     - 8,761.5 die
+     - closure.rst
+   * - run-19
+     - ``thaw_lin``
+     - ``make signoff`` from an empty build folder at c2ca340 (run-18's regions): to the detailed route, stopped there by a session stop; started again at d008bab (the same stage inputs), its detailed route ran again from the start and reached its fourth iteration (48 markers) before a second stop; the build folder was lost with the machine
+     - -31.8 (placement), 0 (global route, estimated)
+     - -51.9 (placement), 0 (global route, estimated)
+     - +15.0 (global route, estimated)
+     - 0
+     - -
+     - 94,148 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads
