@@ -297,16 +297,20 @@ views: thaw_lin-final lin_slice-abstract
 	cd $(VIEWS) && for level in lin_slice thaw_lin; do \
 	  for file in $$level/6_final.*; do mv $$file $$level/$$level.$${file##*.}; done; done
 	cd $(VIEWS) && sha256sum */* > SHA256SUMS
-	$(PYTHON) scripts/check_views.py $(VIEWS)
+	$(MAKE) --no-print-directory views-check
 
 # Each level's pins agree across its LEF, Liberty views and netlist, and the files match
-# SHA256SUMS; views-negative feeds the check faulty copies, each of which must fail.
+# SHA256SUMS; then each LEF is read in a fresh OpenROAD session, each Liberty view in a fresh
+# OpenSTA session, and each GDS in KLayout against its LEF's outline and pins. views-negative
+# feeds both checks faulty copies, each of which must fail.
 .PHONY: views-check views-negative
 views-check:
-	$(PYTHON) scripts/check_views.py $(VIEWS)
+	status=0; $(PYTHON) scripts/check_views.py $(VIEWS) || status=1; \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/readback_views.py $(VIEWS) || status=1; exit $$status
 
 views-negative:
-	bash tests/checks/views_negative.sh $(VIEWS)
+	status=0; bash tests/checks/views_negative.sh $(VIEWS) || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash tests/checks/readback_negative.sh $(VIEWS) || status=1; exit $$status
 
 # OWN CHECKS
 # What sign-off does not measure: cell mix, hold buffers, utilisation and the M6 bundles of

@@ -151,7 +151,7 @@ line `N passed, N failed`.
 | `make window-proof`, `make window-proof-negative` | the proof of the coefficient window's two-cycle paths, which the functional SDC relaxes, and the same proof on four mutants, which must fail |
 | `make check-selftest`, `make flat-selftest`, `make scan-shift-negative` | each own check on bad inputs, which must fail |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views`, then `make views-check` on them |
-| `make views-check`, `make views-negative` | each level's pins agree across its LEF, Liberty views and netlist, and every file matches `SHA256SUMS`; the same check on faulty copies, which must fail |
+| `make views-check`, `make views-negative` | each level's pins agree across its LEF, Liberty views and netlist, and every file matches `SHA256SUMS`; each LEF is read in a fresh OpenROAD session, each Liberty view in a fresh OpenSTA session, and each GDS in KLayout against its LEF's outline and pin labels (`scripts/readback_views.py`); both checks on faulty copies, which must fail |
 | `make images`, `make images-final`, `make image-west` | pictures of the placed and routed levels, and a close-up of the top's west block with its placed cells |
 | `make slice-budgets` | the top's paths at the slice pins, from which the slice's budgets come |
 | `make slice-budgets-routed` | the same paths on the routed top, with each group's margin against its budget (`build/flow/reports/asap7/thaw_lin/base/slice_budgets_routed.rpt`) |
