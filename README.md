@@ -10,66 +10,29 @@ monitors and an asynchronous register port.
 
 ![lin_slice after routing (run-2): eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_run2.png)
 
-The slice is signed off: `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS`. It was
-signed off on run-2's layout, again at the limits fixed at RTL freeze (commit 5526055), and
-again in four builds from an empty build folder: run-11 (commit ac2ea9e: setup +21.7 ps, hold
-+7.6 ps, 54.01 mW), run-13 (7097879: +21.0 ps, +7.9 ps, 54.012 mW), run-14 (26c4dc8:
-+23.1 ps, +7.9 ps, 54.013 mW) and run-17 (built at b9b3f51, signed off in run-17's
-`make signoff` at 81ea94d: the same figures as run-14).
+## Status
 
-The top is **not signed off**. Before run-15, the last top sign-off was run-9's (runs/closure.rst, commit
-740284a with its ECO stage at e11a079): 26 checks pass, among them hold in every mode and
-corner (+10.1 ps), clocks, routing, LVS, IR drop and the deck, and two fail: setup (-51.6 ps
-at SS in `func`, 10 endpoints) and slew (1 pin, 355.9 ps against 320 ps). Every class that
-failed there was a one-cycle path over the die's length: the window's command to slice 7, the
-step sizes to slice 7, and the monitors' threshold. The RTL has changed three times since,
-each time from a routed report (doc/design_review.rst, item C2):
+Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); only its
+`SIGNOFF PASS` counts as signed off.
 
-- the step sizes and MON_THRESHOLD each pass one register stage at the top (commits ac2ea9e
-  and e19ff06), which the flow holds in place through global placement;
-- the window's command fields reach the slices, and a slice's read data returns to the
-  staging registers, over two cycles (commit 0b0b2ca), as `make window-proof` proves.
+- **`lin_slice` is signed off.** `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS`
+  (28 checks) on run-2's layout, again at the limits fixed at RTL freeze (commit 5526055), and
+  in every build from an empty build folder since: run-11, run-13, run-14, run-17, run-19 and
+  run-20 (setup +23.1 ps, hold +7.9 ps, 54.0 mW since run-14).
+- **`thaw_lin` is not signed off.** Its latest sign-off, run-17's, ends in `SIGNOFF FAIL`: 26
+  checks pass, among them hold in every mode and corner, clocks, routing, LVS, IR drop and the
+  deck; setup misses by 112.1 ps at SS on one monitor's squarer (design review C4), and the
+  record check fails against the recorded run-15. The flat timing of both levels misses setup
+  on the same paths. Since commit f622f14 the flow holds the edge columns' monitors over their
+  slices, which met setup at global route (run-18, run-19); run-20, `make signoff` from an empty
+  build folder with it, is the run that decides.
 
-Run-13 (`make signoff` from an empty build folder at 7097879) routed the first two changes
-with no router marker. Its step sizes and threshold met setup, and its remaining misses after
-one ECO round (-69.8 ps) were the window's command to slices 6 and 7 and slice 7's read data,
-which the third change answers. Its ECO's design rule repair had made the worst of them, with
-four BUFx2 on a repeated wire; that repair now does without BUFx2 and BUFx3 (commit 198850c).
-Run-15 built the top again at 198850c on run-14's slice: placement +30.5 ps at SS, no global
-route overflow, no router marker, and, extracted before the ECO, setup -60.0 ps on two
-classes that are not the window's: the monitors' results into the register port's read data,
-and `core_rst_n` into the staging registers, both into west block registers whose clock comes
-80 to 88 ps before the launching ones. Its sign-off ends in `SIGNOFF OPEN`: 26 checks pass,
-among them hold in every mode and corner (+9.6 ps), clocks, routing, LVS, IR drop and the
-deck, and two fail, both listed in `signoff/pending`: setup (-118.5 ps at SS on 3 endpoints,
-all the register port's read data from the monitors; doc/design_review.rst, item C3)
-and slew (2 pins). The ECO made that
-class worse (-60.0 ps before it): its design rule repair put its buffers at the drivers of
-the read multiplexer's long nets, and both slew pins are such buffers' inputs
-(runs/closure.rst, run-15). Commit 939f2f3 answers that class in the RTL: the register port
-reads a monitor's result through a register stage in the middle of the north strip, one clk
-edge later (item C3). Run-17, built from an empty build folder with that RTL, misses there
-before its ECO on one bit by 11.2 ps (run-15: 60.0 ps), but one monitor's squarer misses by
-118.3 ps: the monitors of column 0 stand east of their slice, far from the `out_error` pins
-of slice 0 that the squarer takes unregistered (item C4, open). A register stage at each
-monitor's input (commit f6cbe4f) placed worse, -167.6 ps against -108.0 ps, and was reverted.
-Run-17's sign-off (runs/closure.rst) ends in `SIGNOFF FAIL` with 26 checks passing, among
-them hold in every mode and corner (+9.3 ps), clocks, routing, LVS, IR drop and the deck. No
-pin is over a slew or capacitance limit, the first top without one; the electrical check
-fails only because its pending row from run-15 had nothing left to cover (the row is
-removed). Setup stays open at -112.1 ps on that squarer's 22 bits, and the record check fails
-against run-15's recorded figures. Its ECO's second round stopped
-in its setup repair (RSZ-0074), and round 1's database was taken as the ECO's output by hand;
-commit 56210d4 lets a round go on past such a stop.
-**The top is not signed off.** The sign-off figures of the top rest
-on the slice's Liberty view, and every figure that involves the SRAMs rests on their
-typical-only view, so both are estimates; the flat run times both levels from their own
-parasitics.
-
-The RTL is frozen at commit e983dac (see doc/plan.rst, RTL freeze). From there an RTL change
-needs a reason from a report, a review finding or a failing test; ac2ea9e, e19ff06 and
-0b0b2ca are such changes, from the timing and placement reports of run-9 to run-13
-(doc/design_review.rst, item C2).
+The top's sign-off figures rest on the slice's Liberty view, and every figure that involves the
+SRAMs rests on their typical-only view, so both are estimates; the flat run times both levels
+from their own parasitics. The RTL is frozen at commit e983dac (doc/plan.rst, RTL freeze); an
+RTL change since then has a reason from a report, a review finding or a failing test
+(doc/design_review.rst, items C2 to C4). runs/closure.rst tells each run's figures, causes and
+fixes, and runs/README.rst holds one row a run.
 
 ## Targets and results
 
