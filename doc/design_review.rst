@@ -251,3 +251,20 @@ Found in closure
          strip; it was reverted;
        - with that stage, a north strip of 14 um in place of 12 um placed at -464.2 ps.
      - run-17 placement and ECO reports; the scratch placements (run-18)
+   * - C5
+     - The register port reads the 16 CONVERGED flags through ``u_csr_bank``'s read
+       multiplexer in one cycle, from the monitors in the north strip into ``u_csr_access``
+       in the west block, as C3's monitor results were read before C3's fix. With C4's regions
+       holding columns 0 and 7 over their slices, run-20's routed top, extracted before its
+       ECO, missed setup on this class alone: -111.7 ps at SS from
+       ``g_column[7].g_channel[0].u_monitor/converged`` to ``u_csr_access/core_rdata[14]``
+       (964 ps of data path from the east end of the north strip), and on three more bits from
+       columns 6 and 7 (-103.1, -23.9 and -22.7 ps).
+     - medium
+     - Fixed in the RTL: the CONVERGED flags go through C3's monitor read stage. The stage
+       takes ``{16'd0, converged}`` when the held address is CONVERGED and the addressed
+       monitor's result otherwise, and the read data register takes CONVERGED from the stage,
+       so a read of CONVERGED returns the flags at most one cycle older than the monitors'
+       own, as a read of MON_RESULT does. The stage and its placement are unchanged.
+     - the bench (reads of CONVERGED in ``workload`` and the register tests); run-20's ECO
+       report for the miss; no routed layout has the fix yet
