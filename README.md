@@ -31,7 +31,7 @@ The top's sign-off figures rest on the slice's Liberty view, and every figure th
 SRAMs rests on their typical-only view, so both are estimates; the flat run times both levels
 from their own parasitics. The RTL is frozen at commit e983dac (doc/plan.rst, RTL freeze); an
 RTL change since then has a reason from a report, a review finding or a failing test
-(doc/design_review.rst, items C2 to C4). runs/closure.rst tells each run's figures, causes and
+(doc/design_review.rst, items C2 to C5). runs/closure.rst tells each run's figures, causes and
 fixes, and runs/README.rst holds one row a run.
 
 ## Targets and results
