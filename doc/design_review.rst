@@ -261,10 +261,15 @@ Found in closure
        (964 ps of data path from the east end of the north strip), and on three more bits from
        columns 6 and 7 (-103.1, -23.9 and -22.7 ps).
      - medium
-     - Fixed in the RTL: the CONVERGED flags go through C3's monitor read stage. The stage
-       takes ``{16'd0, converged}`` when the held address is CONVERGED and the addressed
-       monitor's result otherwise, and the read data register takes CONVERGED from the stage,
-       so a read of CONVERGED returns the flags at most one cycle older than the monitors'
-       own, as a read of MON_RESULT does. The stage and its placement are unchanged.
-     - the bench (reads of CONVERGED in ``workload`` and the register tests); run-20's ECO
-       report for the miss; no routed layout has the fix yet
+     - Met by the ECO in run-20: its first round padded three of the register port's
+       ``rdata_clk`` leaves (capture skew) and resized the path, and the next extraction met
+       setup (+7.7 ps at SS), as did run-20's sign-off. The margin is thin. An RTL fix was
+       made and run to placement, not to a routed layout: commit 5e8b1e7 took the flags
+       through C3's monitor read stage (the stage takes ``{16'd0, converged}`` when the held
+       address is CONVERGED, so a read of CONVERGED returns the flags at most one cycle older
+       than the monitors' own, as a read of MON_RESULT does), and the bench, coverage, mutants,
+       the window proof and the reset check passed on it. Run-21 placed the top with it at
+       +134.4 ps of setup at SS (run-20: -31.8 ps) and was stopped in its detailed route. The
+       fix was reverted, so that the RTL is that of run-20's signed-off layout; it is an open
+       item for a later release.
+     - run-20's ECO report and sign-off; run-21's placement for the reverted fix

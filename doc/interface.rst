@@ -170,9 +170,8 @@ The port is a four-phase request and acknowledge handshake on ``reg_clk``.
 write flag, address and data, which stay held while the request is high. Only the request
 flop crosses into the clk domain, through two synchroniser flops, and the access is
 performed in the clk domain one clk edge after the synchronised request has risen. On that
-edge a register stage in the north strip takes the result of the addressed monitor, or the
-16 CONVERGED flags, so that a read of MON_RESULT or CONVERGED returns the stage's word, at most
-one cycle older than the monitors' own. The
+edge a register stage in the north strip takes the result of the addressed monitor, so that a
+read of MON_RESULT returns the stage's word, at most one cycle older than the monitor's. The
 address and data are bounded to two clk periods into the clk domain (the functional SDC), and
 both the stage and the access take them more than two periods after the request flop loads.
 The clk-side acknowledge returns through two ``reg_clk``

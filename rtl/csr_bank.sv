@@ -66,7 +66,6 @@ module csr_bank #(
   logic [31:0] mon_read;
   logic        mon_read_clk;
   logic [31:0] mon_read_stage;
-  logic [31:0] stage_word;
 
   // DECODE
   assign write_access = access & write_hold;
@@ -145,17 +144,14 @@ module csr_bank #(
   // READ-BACK
   assign mon_select = (addr_hold[15:6] == 10'h001) & (addr_hold[1:0] == 2'b00);
   assign mon_read = mon_result[32 * addr_hold[5:2] +: 32];
-  assign stage_word = (addr_hold == ADDR_CONVERGED) ? {16'd0, converged} : mon_read;
 
   // MONITOR READ STAGE
-  // A monitor's result and the CONVERGED flags reach the read data through one register stage,
-  // which the flow holds in the middle of the north strip through global placement
-  // (flow/thaw_lin/stages.tcl): read in one cycle, from the monitors in the north strip to the
-  // read data register in the west block, the paths missed setup on the routed top (the
-  // results in run-15, the flags of columns 6 and 7 in run-20). The stage loads while the
-  // synchronised request is high and not yet acknowledged (read_load), one edge ahead of the
-  // access, so the read data register takes the word of the held address, at most one cycle
-  // old.
+  // A monitor's result reaches the read data through one register stage, which the flow holds
+  // in the middle of the north strip through global placement (flow/thaw_lin/stages.tcl): read
+  // in one cycle, from the monitors in the north strip to the read data register in the west
+  // block, the path missed setup on the routed top. The stage loads while the synchronised
+  // request is high and not yet acknowledged (read_load), one edge ahead of the access, so the
+  // read data register takes the result of the held address, at most one cycle old.
   clock_gate u_mon_read_gate (
     .clk     (clk),
     .en      (read_load),
@@ -164,7 +160,7 @@ module csr_bank #(
   );
 
   always_ff @(posedge mon_read_clk) begin
-    mon_read_stage <= stage_word;
+    mon_read_stage <= mon_read;
   end
 
   always_comb begin
@@ -177,7 +173,7 @@ module csr_bank #(
       ADDR_STATUS:        read_data = {28'd0, window_reject, ctrl_reject, adapting, init_done};
       ADDR_BLOCK_COUNT:   read_data = block_count;
       ADDR_MON_THRESHOLD: read_data = threshold;
-      ADDR_CONVERGED:     read_data = mon_read_stage;
+      ADDR_CONVERGED:     read_data = {16'd0, converged};
       ADDR_ACTIVE_CTRL:   read_data = config_word(active_config);
       ADDR_WIN_LO:        read_data = 32'($signed(win_lo));
       ADDR_WIN_HI:        read_data = 32'($signed(win_hi));
