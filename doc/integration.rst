@@ -7,23 +7,21 @@ copies of the hardened slice ``lin_slice`` stand in one row under the top's shar
 block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register port runs on
 ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
-The slice is signed off. ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
-limits fixed at RTL freeze, and again in four builds from an empty build folder (run-11,
-run-13, run-14 and run-17). The top is **not signed off**. Its latest sign-off, on run-17
-(the current RTL; runs/closure.rst says how its ECO stage ended), passes 26 checks and leaves
-setup open (-112.1 ps at SS on 22 endpoints, one monitor's squarer from slice 0's
-``out_error``), with no pin over a slew or capacitance limit, and the flat timing of both
-levels misses setup on the same paths (-115.3 ps). Figures below that name run-9 are
-from the RTL before the window's two-cycle paths and the step size and threshold stages, and
-are not yet refreshed; the hand-off views and the slice budgets are run-15's
-(see `Open items`_). Every figure below names the run that made it, and figures that rest on
-the SRAM's typical-only view are estimates (see `SRAM view`_). Nothing was run for these
-notes.
+The slice is signed off: ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
+limits fixed at RTL freeze, and again in every build from an empty build folder since, run-20
+the latest. The top's figures below are run-20's (``make signoff`` from an empty build folder at
+commit d008bab, whose RTL, constraints and flow are those of the current commit): its sign-off
+meets setup (+7.7 ps at SS), hold (+8.7 ps at FF) and every electrical, clock, IR, routing,
+LVS and deck check, and the flat timing of both levels meets every target of the
+specification at SS and FF in both modes (runs/closure.rst, run-20). The README's Status
+section gives the top's sign-off verdict. Every figure below names the run that made it, and
+figures that rest on the SRAM's typical-only view are estimates (see `SRAM view`_). Nothing
+was run for these notes beyond what they name.
 
 Outline
 -------
 
-The die is 681.0 x 138.2 um, 94,148 um2 from run-2 to run-9, against the
+The die is 681.0 x 138.2 um, 94,148 um2 from run-2 to run-20, against the
 specification's 100,000 um2. The slices stand at R0, west to east, with 6 um channels between
 them. A south strip of 10 um holds the input registers and the clock trunk, a north strip of
 12 um the output registers and the monitors, and a west block of 20 um the register port,
@@ -72,20 +70,26 @@ of skew over all flops and SRAM clock pins, both measured flat.
 ===================================  =================  =================  ===============
 Figure                               SS                 FF                 Run
 ===================================  =================  =================  ===============
-Flat insertion from the ``clk`` pin  523.4 ps           339.2 ps           run-17
-Flat skew over 22,296 sinks          85.6 ps            68.8 ps            run-17
-Slice clock pins (flat)              295.8 to 305.1 ps  192.6 to 201.8 ps  run-17
-Mean arrival at the port registers   445.1 ps           285.2 ps           run-17, sign-off
-Port skew of ``clk``                 35.5 ps            30.9 ps            run-17, sign-off
-``reg_clk`` insertion (flat)         168.0 ps           98.5 ps            run-17
+Flat insertion from the ``clk`` pin  485.7 ps           314.8 ps           run-20
+Flat skew over 22,296 sinks          63.1 ps            53.4 ps            run-20
+Slice clock pins (flat)              232.6 to 267.4 ps  145.8 to 175.9 ps  run-20
+Mean arrival at the port registers   431.8 ps           275.4 ps           run-20, sign-off
+Port skew of ``clk``                 30.4 ps            30.1 ps            run-20, sign-off
+``reg_clk`` insertion (flat)         160.3 ps           92.8 ps            run-20
 ===================================  =================  =================  ===============
 
-The mean arrival at the port registers is 342.7 ps at TT (run-17, sign-off); the flat run does
-not time TT. In run-17's flat run the skew splits at SS into 32.2 ps inside one slice
-(``u_slice_5``; 50 ps planned), 28.0 ps between the slices' means (20 ps planned) and up to
-52.7 ps between the top's register groups and the slices' mean (30 ps planned); the last two
-are over their planned shares while the whole stays inside 100 ps. Run-9's figures were
-513.3 ps and 75.9 ps at SS. The hand-off views are still run-15's.
+Each slice clock pin lies between the output of its trunk leaf and the two cells that it
+drives inside the slice; the range spans those bounds over the eight slices (slice 1 earliest,
+slice 6 latest). The mean arrival at the port registers is 331.5 ps at TT (run-20, sign-off);
+the flat run does not time TT. In run-20's flat run the skew splits at SS into 32.2 ps inside
+one slice (``u_slice_3``; 50 ps planned), 25.4 ps between the slices' means (20 ps planned)
+and up to 28.0 ps between the top's register groups and the slices' mean (30 ps planned);
+the second is over its planned share, as is the insertion to the slice clock pins (267.4 ps
+against 250 ps planned), while both limits hold. At FF the same shares are 28.2 ps, 20.8 ps
+and 24.8 ps. The full clock report at each corner, by slice, SRAM column and top register
+group, is ``runs/flat_clock_run20_SS.txt`` and ``runs/flat_clock_run20_FF.txt``, written by
+``scripts/flat_clock_report.tcl`` in run-20's ``make signoff`` (commit d008bab). Run-17's
+figures were 523.4 ps and 85.6 ps at SS.
 
 Port budgets
 ------------
@@ -93,8 +97,8 @@ Port budgets
 Budgets count from the mean arrival of the port's clock at the block's own registers, midway
 between early and late, at each corner. The insertion delay therefore does not consume them,
 and the chip must balance the converter's and the downconverter's clocks with that mean, which
-sign-off read at 445.1 ps at SS, 342.7 ps at TT and 285.2 ps at FF from the ``clk`` pin on
-run-17's layout (run-9: 446.7 ps, 345.3 ps and 288.4 ps). The SDC states these budgets, the
+sign-off read at 431.8 ps at SS, 331.5 ps at TT and 275.4 ps at FF from the ``clk`` pin on
+run-20's layout (run-17: 445.1 ps, 342.7 ps and 285.2 ps). The SDC states these budgets, the
 same in ``func`` and ``shift``.
 
 ============================================================  ===========  ======  ===
@@ -165,14 +169,14 @@ their own domain with a 4 ns budget.
 =======  ======================  =============  ======================================
 Chain    Ends                    Clock          Length
 =======  ======================  =============  ======================================
-0 to 3   ``scan_in[3:0]``,       ``clk``        5,521 or 5,522 flops through the
-         ``scan_out[3:0]``                      slices and the top (run-9)
-4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-9)
+0 to 3   ``scan_in[3:0]``,       ``clk``        5,542 flops each through the
+         ``scan_out[3:0]``                      slices and the top (run-20)
+4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-20)
          ``scan_out[4]``
 =======  ======================  =============  ======================================
 
 No chain ends on a synchroniser's first stage. The scan shift simulation passed on all five
-chains of run-4's, run-5's and run-9's netlists.
+chains of run-4's, run-5's, run-9's, run-17's and run-20's netlists.
 
 Power
 -----
@@ -196,14 +200,14 @@ top, since the two levels' drops add.
 =============  =====  ================================  ==============
 Level          Share  Drop                              Run
 =============  =====  ================================  ==============
-``lin_slice``  1%     0.63% (4.4 mV)                    run-2
-``thaw_lin``   2%     1.26% on the worse rail (8.8 mV)  run-9
+``lin_slice``  1%     0.63% (4.4 mV)                    run-20
+``thaw_lin``   2%     1.26% on the worse rail (8.8 mV)  run-20
 =============  =====  ================================  ==============
 
 Both figures are sign-off's, and the two levels add to at most 1.89%. The slice's drop is
 judged with ideal supplies on its 21 M6 pin straps per rail, and the top's with each slice's
 current entering at those pins. Each slice draws 54.0 mW (44.2 mW in its eight SRAMs) in
-run-2's sign-off, and the block 446.4 mW in run-9's.
+run-20's sign-off, and the block 446.0 mW in run-20's (VSS 1.26%, VDD 1.06%).
 
 SRAM view
 ---------

@@ -544,7 +544,7 @@ gate enables 147 ps short at SS in the first routed pass (run-1). Each column no
 copy of the register, placed beside it, so 300 ps is kept. At FF the earliest arrivals are 0 ps,
 and the outputs must hold for 32 ps (30 ps of group skew and 2 ps of hold).
 
-The figures in the table are from placement. We take the routed figures from
+The figures in the table are from placement. The routed figures come from
 ``make slice-budgets-routed``, which times the same paths on the routed top with extracted
 parasitics and propagated clocks and gives each group's margin against its budget. Like the
 budgets, its figures count from the clock at the slice's reference register, which arrives one
@@ -553,35 +553,41 @@ over the two cycles that the top allows it; since commit 0b0b2ca so are its comm
 (``coef_level``, ``coef_lane``, ``coef_write``) and the read data (``coef_rdata``), at the
 top. The report notes a multicycle only for the window word and the scan enable.
 
-On run-15's routed top (``make slice-budgets-routed`` at commit 198850c; reference register
-234.0 ps after the slice's ``clk`` pin at SS), in the report's own groups:
+On run-20's routed top (``make slice-budgets-routed`` on run-20's build, commit d008bab;
+reference register 234.0 ps after the slice's ``clk`` pin at SS; the report is committed as
+``runs/slice_budgets_run20.txt``), in the report's own groups:
 
 =====================  ==============  ===========  ===========  ===========================
 Group                  Measured (ps)   Budget (ps)  Margin (ps)  Worst pin
 =====================  ==============  ===========  ===========  ===========================
-codes in               377.0           500          +123.0       ``u_slice_7/code_a[9]``
-reset in               219.0           300          +81.0        ``u_slice_7/rst_n``
-sequencer in           697.1           700          +2.9         ``u_slice_7/ctl_window``
-window in              591.6           700          +108.4       ``u_slice_7/coef_valid``
-window word in         -29.4           700          +729.4       ``u_slice_7/coef_wdata[31]``
-scan enable in         788.9           800          +11.1        ``u_slice_7/scan_en``
-scan in                430.4           500          +69.6        ``u_slice_0/scan_in[3]``
-aligned out            278.6           200          -78.6        ``u_slice_6/out_valid``
-errors out             837.9           800          -37.9        ``u_slice_0/out_error[12]``
-window out             353.6           300          -53.6        ``u_slice_0/out_window``
-returned out           757.2           600          -157.2       ``u_slice_7/stat_ready``
-scan out               355.1           400          +44.9        ``u_slice_6/scan_out[0]``
+codes in               391.1           500          +108.9       ``u_slice_0/code_b[4]``
+reset in               114.1           300          +185.9       ``u_slice_0/rst_n``
+sequencer in           699.9           700          +0.1         ``u_slice_7/ctl_update``
+window in              559.6           700          +140.4       ``u_slice_7/coef_valid``
+window word in         -24.7           700          +724.7       ``u_slice_7/coef_wdata[4]``
+scan enable in         932.7           800          -132.7       ``u_slice_7/scan_en``
+scan in                459.2           500          +40.8        ``u_slice_0/scan_in[3]``
+aligned out            228.1           200          -28.1        ``u_slice_7/out_valid``
+errors out             762.7           800          +37.3        ``u_slice_7/out_error[13]``
+window out             224.2           300          +75.8        ``u_slice_7/out_window``
+returned out           696.6           600          -96.6        ``u_slice_7/stat_ready``
+scan out               354.6           400          +45.4        ``u_slice_4/scan_out[0]``
 =====================  ==============  ===========  ===========  ===========================
 
-The window word is taken over two cycles at the top and one in the slice, as the report
-states. The step sizes (``ctl_mu_offset``, ``ctl_mu_slope``) are not checked in the slice's
-view, on all eight slices: the report names them and gives no figure. Every input group meets
-its budget on run-15's top, where on run-9's ``ctl_*`` missed by 81.9 ps and ``coef_*`` by
-136.8 ps; four output groups take more than theirs. Sign-off times the top against the
-slice's own arcs, so a group over its budget uses the slack that the slice left behind its
-pins, and none of them is among run-15's setup misses. The paths of those groups were not
-read one by one. The budgets are left as they are; a slice built again would need the output
-budgets widened to these figures, or the top's paths shortened.
+The window word is taken over two cycles at the top and one in the slice, and the scan enable
+over ten at both levels, as the report states. The step sizes (``ctl_mu_offset``,
+``ctl_mu_slope``) are not checked in the slice's view, on all eight slices: the report names
+them and gives no figure. Every input group but the scan enable meets its budget on run-20's
+top; the sequencer's ``ctl_update`` to slice 7 does so by 0.1 ps. The scan enable takes
+132.7 ps more than its budget inside its ten cycles. Two output groups take more than theirs
+(run-15: four), ``aligned`` by 28.1 ps and ``returned`` by 96.6 ps, both at slice 7. Sign-off
+times the top against the slice's own arcs, so a group over its budget uses the slack that the
+slice left behind its pins, and run-20's sign-off and flat timing meet setup on every path.
+The paths of those groups were not read one by one. The budgets are left as they are; a slice
+built again would need the ``aligned`` and ``returned`` budgets widened to these figures, or
+the top's paths shortened. On run-15's top the same report gave: codes +123.0 ps, reset
++81.0 ps, sequencer +2.9 ps, window +108.4 ps, scan enable +11.1 ps, scan in +69.6 ps,
+aligned -78.6 ps, errors -37.9 ps, window out -53.6 ps, returned -157.2 ps, scan out +44.9 ps.
 
 Power
 -----

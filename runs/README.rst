@@ -289,6 +289,36 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - 94,148 die
      - closure.rst
+   * - run-20
+     - ``lin_slice``
+     - slice built from an empty build folder in ``make signoff`` at d008bab and signed off there (PASS, 28 checks); run-21's build of the same inputs equal byte for byte
+     - +23.1 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,761.5 die
+     - closure.rst
+   * - run-20
+     - ``thaw_lin``
+     - ``make signoff`` from an empty build folder at d008bab; ECO round 1 taken again with padding after DRT-1231, round 2 clean (no route); sign-off FAIL on the stale pending row of setup and on record only, 27 checks pass; own checks all pass (flat timing +7.7 ps setup, +3.2 ps hold at FF)
+     - -31.8 (placement), +0.9 (clock tree), 0 (global route, estimated), -111.7 (extracted, before the ECO), +7.7 (sign-off)
+     - -51.9 (placement), 0 (sign-off)
+     - -14.4 (placement, before repair), +15.0 (global route, estimated), -1.5 (extracted, before the ECO), +8.7 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,148 die
+     - closure.rst
+   * - run-21
+     - ``thaw_lin``
+     - commit 5e8b1e7 (C5's read stage, since reverted) to global route in an empty build folder beside run-20 (``make lin_slice-abstract``, ``make thaw_lin-grt``); stopped in its detailed route
+     - +134.4 (placement), 0 (global route, estimated)
+     - 0 (placement)
+     - -14.6 (placement, before repair), +14.7 (global route, estimated)
+     - 0
+     - -
+     - 94,148 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads
