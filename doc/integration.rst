@@ -224,9 +224,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
-levels into ``build/views``, with their checksums in ``SHA256SUMS``. The views of run-15's
-layouts (``make views`` at commit 198850c in run-15's build folder, after its sign-off; the top
-is not signed off):
+levels into ``build/views``, with their checksums in ``SHA256SUMS``, and then runs ``make
+views-check`` on them. The views of run-20's layouts (``make views`` in run-20's build folder at
+commit d008bab, after its ``make signoff``):
 
 =================================  ============
 File                               Size (bytes)
@@ -236,101 +236,97 @@ File                               Size (bytes)
 ``lin_slice/lin_slice.gds``        28,776,844
 ``lin_slice/lin_slice.lef``        43,728
 ``lin_slice/lin_slice.shift.sdc``  4,071
-``lin_slice/lin_slice.spef``       27,378,904
+``lin_slice/lin_slice.spef``       27,378,902
 ``lin_slice/lin_slice.v``          4,965,549
 ``lin_slice/lin_slice_FF.lib``     220,538
 ``lin_slice/lin_slice_SS.lib``     221,095
 ``lin_slice/lin_slice_TT.lib``     220,663
 ``thaw_lin/thaw_lin.flow.sdc``     1,255
 ``thaw_lin/thaw_lin.func.sdc``     6,854
-``thaw_lin/thaw_lin.gds``          84,635,384
+``thaw_lin/thaw_lin.gds``          84,803,834
 ``thaw_lin/thaw_lin.lef``          4,284,618
 ``thaw_lin/thaw_lin.shift.sdc``    4,130
-``thaw_lin/thaw_lin.spef``         51,692,555
-``thaw_lin/thaw_lin.v``            6,802,850
-``thaw_lin/thaw_lin_FF.lib``       540,338
-``thaw_lin/thaw_lin_SS.lib``       541,366
-``thaw_lin/thaw_lin_TT.lib``       540,625
+``thaw_lin/thaw_lin.spef``         52,932,277
+``thaw_lin/thaw_lin.v``            6,731,419
+``thaw_lin/thaw_lin_FF.lib``       540,321
+``thaw_lin/thaw_lin_SS.lib``       541,348
+``thaw_lin/thaw_lin_TT.lib``       540,587
 =================================  ============
 
-``make views`` ends with ``scripts/check_views.py`` (also ``make views-check``), which reads
-each level's LEF, its three Liberty views and its netlist, and fails unless the LEF's signal
-pins, every Liberty view's pins (buses expanded) and the netlist's ports are the same names
-with the same directions, the LEF has VDD and VSS as supply pins, no Liberty view declares
-those supplies as signal pins, and every file matches ``SHA256SUMS``. ``make views-negative``
-feeds it faulty copies of the top's views, each of which fails. It does not judge timing,
-geometry or the GDS. On run-15's views both levels pass (``make views``, 27 items):
+``make views-check`` runs two checks. ``scripts/check_views.py`` reads each level's LEF, its
+three Liberty views and its netlist, and fails unless the LEF's signal pins, every Liberty
+view's pins (buses expanded) and the netlist's ports are the same names with the same
+directions, the LEF has VDD and VSS as supply pins, no Liberty view declares those supplies
+as signal pins, and every file matches ``SHA256SUMS``. On run-20's views both levels pass
+(27 items): ``thaw_lin`` 681.048 x 138.24 um with 708 signal pins, ``lin_slice`` 76.896 x
+113.94 um with 265, and all 20 files match ``SHA256SUMS``. It was run by run-20's ``make
+views``, at d008bab.
 
-* ``thaw_lin``: 681.048 x 138.24 um, 708 signal pins in the LEF, in each Liberty view and in
-  the netlist, with VDD and VSS as the LEF's supply pins.
-* ``lin_slice``: 76.896 x 113.94 um, 265 signal pins in the LEF, in each Liberty view and in
-  the netlist; VDD and VSS are supply pins of the LEF, and no Liberty view declares them as
-  signal pins. The abstract stage writes them as ``pg_pin`` groups with the corner's
-  ``voltage_map`` since commit 3b0df9d; run-9's slice views, written before it, declared them
-  as signal inputs and failed the check.
-* All 20 files match ``SHA256SUMS``.
+``scripts/readback_views.py`` reads each LEF after the platform's technology LEF in a fresh
+OpenROAD session, each Liberty view in a fresh OpenSTA session, and each GDS in KLayout, and
+fails unless OpenROAD holds the LEF's macro at the LEF's size with its pins, OpenSTA reads one
+cell of the level's name with the LEF's signal pins and its timing arcs, and the GDS has the
+level as its only top cell, a bounding box equal to the LEF's outline, and a label of each LEF
+pin's name on the pin's layer, inside the pin's shape. Run on run-20's views from this
+commit's script (``python3 scripts/readback_views.py`` on run-20's ``build/views``), it passes
+nine items and fails one:
 
-Read back once by hand on run-9's views, not by a committed check, and not repeated on run-15's:
+* ``lin_slice``: the LEF in OpenROAD (267 pins with VDD and VSS), each Liberty view in OpenSTA
+  (265 pins, 403 timing arc sets), and the GDS (box equal to the LEF's outline, all 267 pins
+  labelled on their shapes) pass.
+* ``thaw_lin``: the LEF in OpenROAD (710 pins) and each Liberty view in OpenSTA (708 pins,
+  1,147 timing arc sets) pass. The GDS has the right top cell and outline, and its 708 signal
+  pins are labelled on their shapes, but **VDD and VSS have no label**: the top's floorplan
+  makes no supply pins, so its DEF, from which the GDS takes its labels, has none, while the
+  abstract writer makes the LEF's supply pins from the supply nets' shapes (M1 to M9). A chip
+  whose LVS finds the block's supplies by their labels cannot use this GDS as it stands. The
+  fix is a supply pin on the top's M9 mesh in its power grid (``flow/thaw_lin/pdn.tcl``, as
+  the slice has on M6), which changes the floorplan and needs the top built again; it has not
+  been made.
 
-* Both LEFs in a fresh OpenROAD session after the platform's technology, cell and SRAM LEFs
-  (``lin_slice`` with 267 pins, ``thaw_lin`` with 710, supplies included).
-* The top's three Liberty views in a fresh OpenSTA session: one cell ``thaw_lin`` in each.
-* Both GDS files in KLayout: each has its level as its only top cell, with a bounding box
-  equal to its LEF's outline.
-
-The SPEF is the flow's own extraction (``6_final.spef``), one file for both corners, and not
-sign-off's per-corner parasitics.
+``make views-negative`` feeds both checks faulty copies, each of which must fail: the top's
+views for the pin check, and the slice's for the read-back (a LEF that OpenROAD cannot read, a
+LEF whose outline the GDS does not have, a Liberty view that OpenSTA cannot read, and a GDS in
+which one pin's label names another pin). Both scripts of this commit were run on run-20's
+views, and every case came out as expected. The first run found a fault of the pin check's
+negative test, not of the views: its case for the slice's supplies took a ``pg_pin("VDD")``
+group for a signal pin and expected the check to fail; the case now matches only a ``pin``
+group. The SPEF is the flow's own extraction (``6_final.spef``), one file
+for both corners, and not sign-off's per-corner parasitics. Neither check judges timing.
 
 Open items
 ----------
 
-The top's figures in the sections above that name run-9 come from RTL before commits ac2ea9e,
-e19ff06 and 0b0b2ca: one register stage on the step sizes to the slices, one on MON_THRESHOLD to
-the monitors (a MON_THRESHOLD write performed at edge B+9 or earlier counts for a block's
-CONVERGED flags; the interface's table of requests that meet), and two-cycle paths for the
-window's command fields and read data (a window command now completes seven clk edges after
-its start, in place of five). Run-15 is the first sign-off of that RTL. Since commit 939f2f3
-the register port reads the monitors' results through a register stage and performs each
-access one clk edge later.
+No sign-off check of either level is open on run-20, and ``signoff/pending`` is empty. The
+README's Status section gives each level's verdict. Open beside it:
 
-These checks of the top fail in its latest sign-off, on run-17, and the first two stand in
-the pending list with run-17's figures:
-
-* Setup misses by 112.1 ps at SS in ``func`` on 22 endpoints, every one a bit of the squarer
-  of ``g_column[0].g_channel[0]``, which takes ``u_slice_0/out_error`` unregistered; column 0's
-  monitors stand east of slice 0 (the design review's item C4). Hold is met in every mode and
-  corner (+9.3 ps). Since commit f622f14 the flow holds the edge columns' monitors over their
-  slices through global placement, which met setup at global route in a scratch build
-  (run-18); no routed top has it yet.
-* The flat timing misses setup by 115.3 ps at SS on the same endpoints. It meets hold in both
-  modes (+2.9 ps at FF, +24.5 ps at SS), the insertion limit (523.4 ps at SS, 339.2 ps at FF)
-  and the skew limit (85.6 ps at SS, 68.8 ps at FF).
-* The record check fails against run-15's recorded figures (wire length and excepted
-  endpoints), since run-17 was not recorded. No pin is over a slew or capacitance limit.
-
-Beside these, the following items are open:
-
+* The top GDS has no VDD or VSS label (see `Hand-off views`_), so the read-back of the views
+  fails on it.
+* The top's setup margin is +7.7 ps at SS, on the register port's read-back of the CONVERGED
+  flags from column 7 (the design review's item C5), met by the ECO's padding of the read data
+  register's clock leaves. An RTL fix that takes the flags through the monitor read stage was
+  placed at +134.4 ps (run-21) and reverted, so that the RTL is that of run-20's layout. A read
+  of CONVERGED therefore returns the flags as they stand at the access, not one cycle older.
+  Flat hold at FF is +3.2 ps.
+* Two shares of the plan's clock split are exceeded while both limits hold (see `Clocks`_).
+* The slice's ``aligned`` and ``returned`` output groups and its scan enable take more than
+  their budgets on run-20's top, inside paths that meet setup (the plan's Slice budgets
+  section).
 * The flow repairs with one set of constraints that holds the hold checks of both modes, since
   the installed OpenROAD stopped with two modes defined. The ECO stage then checks each mode's
   own constraints.
-* Each ECO round routes over the whole top (1 h 3 min on 14 threads in run-9's first round),
-  and its new nets are timed with the bus's resistance and capacitance per um until the next
-  round extracts them, which read 60 to 80 ps worse in run-9.
+* An ECO round that changes cells routes over the whole top (run-20's first round: 1 h 41 min
+  on 14 threads, with one retry after DRT-1231).
 * The flow's own repair at the top's global route is skipped, and the project's own repair
   runs once there instead. The global route reduces M6 by 10% in place of the platform's
   25%, and the detailed route stops after 34 iterations.
-* The slice's utilisation is 57.4% (run-2), 5.4 points over the planned 52%, inside its
-  outline.
 * Two slice mutants survive, gates stuck open on registers that are always reloaded before
   use, and three at the top that no port can observe.
 * Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
-  than the specification's (see `SRAM view`_).
-* The feed points come from the assumed bump array, not from a chip bump map.
-* No ``make signoff`` from an empty build folder has ended at one commit. Run-17 started from
-  an empty build folder, but its make was started again at a later commit after the route,
-  and its ECO's second round stopped, so its first round's database was taken by hand.
-* Sign-off's record holds run-15's top, so any new top layout fails it until a run that
-  passes every other check is recorded.
+  than the specification's (see `SRAM view`_). The feed points come from the assumed bump
+  array, not from a chip bump map.
+* The deck ran on 194 of 966 windows in sign-off's own draw on run-20's GDS; further draws
+  were run on run-9's only.
 
-Not yet measured: the mean clock arrival at FF and TT on run-9's layout, the ``reg_clk`` tree
-at the top since run-2, and the drop at a chip bump map.
+Not yet measured: the drop at a chip bump map, and the top built twice at one commit compared
+byte for byte.

@@ -94,7 +94,8 @@ expect sums_bad 1 "FAIL  checksums" "$work/sums" --levels thaw_lin
 
 mkdir -p "$work/slice/lin_slice"
 cp "$views"/lin_slice/lin_slice.{lef,v} "$views"/lin_slice/lin_slice_SS.lib "$work/slice/lin_slice/"
-if grep -q 'pin("VDD")' "$work/slice/lin_slice/lin_slice_SS.lib"; then
+# pg_pin("VDD") is a supply pin; only a pin("VDD") group declares it as a signal pin.
+if grep -Eq '(^|[^_])pin\("VDD"\)' "$work/slice/lin_slice/lin_slice_SS.lib"; then
   expect slice_supplies 1 "FAIL  lin_slice Liberty SS supplies" "$work/slice" --levels lin_slice \
     --corners SS --no-sums
 else
