@@ -301,7 +301,7 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-20
      - ``thaw_lin``
-     - ``make signoff`` from an empty build folder at d008bab; ECO round 1 taken again with padding after DRT-1231, round 2 clean (no route); sign-off FAIL on the stale pending row of setup and on record only, 27 checks pass; own checks all pass (flat timing +7.7 ps setup, +3.2 ps hold at FF)
+     - ``make signoff`` from an empty build folder at d008bab; ECO round 1 taken again with padding after DRT-1231, round 2 clean (no route); sign-off FAIL on the stale pending row of setup and on record only, 27 checks pass; own checks all pass (flat timing +7.7 ps setup, +3.2 ps hold at FF); the record run on the same build PASS (28 checks), and ``--release`` at 1e7a890 PASS at both levels (29 checks at the top)
      - -31.8 (placement), +0.9 (clock tree), 0 (global route, estimated), -111.7 (extracted, before the ECO), +7.7 (sign-off)
      - -51.9 (placement), 0 (sign-off)
      - -14.4 (placement, before repair), +15.0 (global route, estimated), -1.5 (extracted, before the ECO), +8.7 (sign-off)

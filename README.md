@@ -31,6 +31,10 @@ Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); o
   levels meets every target of the specification at SS and FF in both modes. No single
   `make signoff` from an empty build folder has yet ended in `SIGNOFF PASS` at both levels
   (see Open items).
+- **Release 1.0** (doc/release.rst) is run-20's layout at commit 1e7a890:
+  `signoff run signoff/NAME.toml --release` from a checkout of 1e7a890 over run-20's build
+  folder ends in `SIGNOFF PASS` at both levels (`lin_slice` 28 checks, `thaw_lin` 29 with
+  `record`). One hand-off view fails its read-back: the top's GDS has no VDD or VSS label.
 
 The top's sign-off figures rest on the slice's Liberty view, and every figure that involves the
 SRAMs rests on their typical-only view, so both are estimates; the flat run times both levels
@@ -88,7 +92,7 @@ flat run times both levels from their own parasitics.
 | `flow/` | ORFS configuration and hooks: synthesis, scan, floorplan, pins, macros, power grid, clock tree balance, abstracts and views |
 | `scripts/` | own checks (layout figures, flat timing and clock report, scan shift, reset simulation, floorplan), bump feed points, the CI runner |
 | `signoff/` | the sign-off configuration of each level, with the specification's locked limits, the open items and the recorded figures |
-| `doc/` | the specification (`plan.rst`), the interface and the design review |
+| `doc/` | the specification (`plan.rst`), the interface, the design review, the integration notes and the release note |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Tools
@@ -190,4 +194,6 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
   levels. The slice's build repeats byte for byte (run-16, and run-21 against run-20); the
   top has been built to global route twice at the same inputs with the same figures (run-19,
   run-20), not compared byte for byte, and routed once.
-- Release 1.0 has not been cut.
+- Release 1.0 was cut from run-20's build by separate sign-off runs (`--record`, then
+  `--release`), not by one clean `make signoff`; its hand-off views were made by `make views`
+  in run-20's build folder at d008bab, whose views target did not yet run the read-back.
