@@ -10,7 +10,8 @@ block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register 
 The slice is signed off: ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
 limits fixed at RTL freeze, and again in every build from an empty build folder since, run-20
 the latest. The top's figures below are run-20's (``make signoff`` from an empty build folder at
-commit d008bab, whose RTL, constraints and flow are those of the current commit): its sign-off
+commit d008bab, whose RTL, constraints and flow are those of release 1.0's commit 1e7a890;
+since then only the top's supply pins have changed, see `Hand-off views`_): its sign-off
 meets setup (+7.7 ps at SS), hold (+8.7 ps at FF) and every electrical, clock, IR, routing,
 LVS and deck check, and the flat timing of both levels meets every target of the
 specification at SS and FF in both modes (runs/closure.rst, run-20). The README's Status
@@ -279,10 +280,10 @@ nine items and fails one:
   pins are labelled on their shapes, but **VDD and VSS have no label**: the top's floorplan
   makes no supply pins, so its DEF, from which the GDS takes its labels, has none, while the
   abstract writer makes the LEF's supply pins from the supply nets' shapes (M1 to M9). A chip
-  whose LVS finds the block's supplies by their labels cannot use this GDS as it stands. The
-  fix is a supply pin on the top's M9 mesh in its power grid (``flow/thaw_lin/pdn.tcl``, as
-  the slice has on M6), which changes the floorplan and needs the top built again; it has not
-  been made.
+  whose LVS finds the block's supplies by their labels cannot use this GDS as it stands. Since
+  release 1.0 the top's power grid makes its M9 straps the block's supply pins
+  (``flow/thaw_lin/pdn.tcl``, as the slice does on M6); a scratch floorplan from run-20's
+  synthesis has 135 VDD and 136 VSS pin shapes on M9, but no routed top or GDS has them yet.
 
 ``make views-negative`` feeds both checks faulty copies, each of which must fail: the top's
 views for the pin check, and the slice's for the read-back (a LEF that OpenROAD cannot read, a

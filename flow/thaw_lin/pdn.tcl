@@ -10,8 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # because M5 and M6 straps would be cut at every slice. M9 is thin, and with one 1.6 um strap
 # of each rail every 20 um run-2 dropped 7.3% (VDD) and 8.8% (VSS), most of it next to the
 # feed points; the M8 and M9 straps are therefore close to the deck's 2 um limit and a pair
-# stands every 5 um.
-define_pdn_grid -name core -voltage_domains CORE
+# stands every 5 um. The M9 straps are the block's supply pins, where the chip feeds it: without
+# them the top's DEF, and so its GDS, had no VDD or VSS pin or label, and only the abstract's
+# LEF named the supplies (run-20's hand-off views failed their read-back on the GDS).
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0

@@ -31,6 +31,9 @@ Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); o
   levels meets every target of the specification at SS and FF in both modes. No single
   `make signoff` from an empty build folder has yet ended in `SIGNOFF PASS` at both levels
   (see Open items).
+- Since release 1.0 the top's floorplan makes the M9 mesh straps the block's VDD and VSS pins,
+  for the GDS's supply labels; a scratch floorplan from run-20's synthesis gave 135 VDD and
+  136 VSS pin shapes on M9 (run-20's floorplan: none). No layout with it has been routed.
 - **Release 1.0** (doc/release.rst) is run-20's layout at commit 1e7a890:
   `signoff run signoff/NAME.toml --release` from a checkout of 1e7a890 over run-20's build
   folder ends in `SIGNOFF PASS` at both levels (`lin_slice` 28 checks, `thaw_lin` 29 with
@@ -46,8 +49,9 @@ fixes, and runs/README.rst holds one row a run.
 ## Targets and results
 
 Every figure is from run-20: `make signoff` from an empty build folder at commit d008bab,
-whose stage inputs (RTL, constraints, flow) are the same by content as this commit's
-(runs/closure.rst, run-20). Earlier runs' figures are in runs/README.rst. A figure in bold
+whose stage inputs (RTL, constraints, flow) are the same by content as release 1.0's commit
+1e7a890 (runs/closure.rst, run-20). Since then the top's power grid makes its M9 straps the
+block's supply pins (commit after 44ab4fe), which no built layout has yet. Earlier runs' figures are in runs/README.rst. A figure in bold
 misses its target. Figures from the top's sign-off rest on the slice's Liberty view, and
 figures that involve the SRAMs on their typical-only view: both are estimates, marked so; the
 flat run times both levels from their own parasitics.
