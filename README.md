@@ -51,8 +51,8 @@ fixes, and runs/README.rst holds one row a run.
 Every figure is from run-20: `make signoff` from an empty build folder at commit d008bab,
 whose stage inputs (RTL, constraints, flow) are the same by content as release 1.0's commit
 1e7a890 (runs/closure.rst, run-20). Since then the top's power grid makes its M9 straps the
-block's supply pins (commit after 44ab4fe), which no built layout has yet. Earlier runs' figures are in runs/README.rst. A figure in bold
-misses its target. Figures from the top's sign-off rest on the slice's Liberty view, and
+block's supply pins (commit 4d1d4db), which no built layout has yet. Earlier runs' figures
+are in runs/README.rst. A figure in bold misses its target. Figures from the top's sign-off rest on the slice's Liberty view, and
 figures that involve the SRAMs on their typical-only view: both are estimates, marked so; the
 flat run times both levels from their own parasitics.
 
