@@ -20,7 +20,7 @@ Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); o
   in every build from an empty build folder since: run-11, run-13, run-14, run-17, run-19 and
   run-20 (setup +23.1 ps, hold +7.9 ps, 54.0 mW since run-14).
 - **`thaw_lin` is signed off on run-20's layout.** Run-20 is `make signoff` from an empty build
-  folder at commit d008bab, whose RTL, constraints and flow are this commit's. Its own
+  folder at commit d008bab, whose RTL, constraints and flow are release 1.0's. Its own
   sign-off ended in `SIGNOFF FAIL` on two items that are not figures of the design: run-17's
   pending row for setup, which nothing failed under any more, and `record` against the
   recorded run-15. With the row removed (commit b1d084e), `signoff run
@@ -31,13 +31,19 @@ Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); o
   levels meets every target of the specification at SS and FF in both modes. No single
   `make signoff` from an empty build folder has yet ended in `SIGNOFF PASS` at both levels
   (see Open items).
-- Since release 1.0 the top's floorplan makes the M9 mesh straps the block's VDD and VSS pins,
-  for the GDS's supply labels; a scratch floorplan from run-20's synthesis gave 135 VDD and
-  136 VSS pin shapes on M9 (run-20's floorplan: none). No layout with it has been routed.
 - **Release 1.0** (doc/release.rst) is run-20's layout at commit 1e7a890:
   `signoff run signoff/NAME.toml --release` from a checkout of 1e7a890 over run-20's build
   folder ends in `SIGNOFF PASS` at both levels (`lin_slice` 28 checks, `thaw_lin` 29 with
   `record`). One hand-off view fails its read-back: the top's GDS has no VDD or VSS label.
+- Since release 1.0 the top's floorplan makes the M9 mesh straps the block's VDD and VSS pins,
+  for the GDS's supply labels; a scratch floorplan from run-20's synthesis gave 135 VDD and
+  136 VSS pin shapes on M9 (run-20's floorplan: none). No layout with it has been routed.
+
+Closed in run-20: setup, hold, slew and capacitance at the top in every mode and corner
+(design review C4's squarer and C5's read-back met), the flat timing against every target,
+clocks, IR drop, DRC, LVS, power, scan shift and every own check. Open: the items under Open
+items below, first among them the thin setup margin, the top GDS's supply labels (fixed in the
+flow, not yet built) and a single clean `make signoff` that passes at both levels.
 
 The top's sign-off figures rest on the slice's Liberty view, and every figure that involves the
 SRAMs rests on their typical-only view, so both are estimates; the flat run times both levels
@@ -143,6 +149,9 @@ Stages rerun when the content of their inputs changes, not their dates.
 `signoff/pending` is empty: run-20 leaves no check of either level open. What is open or
 weak beside it, each with its run (runs/closure.rst tells the causes):
 
+- Run-20's top GDS has no VDD or VSS label: its floorplan made no supply pins, and the views'
+  read-back (`make views-check`) fails on it. Commit 4d1d4db makes the top's M9 straps its
+  supply pins; no routed top has them yet (doc/integration.rst, Hand-off views).
 - The top's setup margin is thin: +7.7 ps at SS, on the register port's read-back of the
   CONVERGED flags from column 7, which its ECO's first round met by padding the read data
   register's clock leaves (design review C5). An RTL fix, which takes the flags through the
