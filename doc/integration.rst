@@ -326,8 +326,8 @@ README's Status section gives each level's verdict. Open beside it:
 * Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
   than the specification's (see `SRAM view`_). The feed points come from the assumed bump
   array, not from a chip bump map.
-* The deck ran on 194 of 966 windows in sign-off's own draw on run-20's GDS; further draws
-  were run on run-9's only.
+* The deck ran on 194 of 966 windows a draw; three draws on run-20's GDS covered 324 of the
+  966 grid cells, with no judged marker.
 
 Not yet measured: the drop at a chip bump map, and the top built twice at one commit compared
 byte for byte.

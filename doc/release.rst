@@ -97,7 +97,8 @@ Open items
   inside paths that meet setup.
 * The feed points come from an assumed bump array of 40 um per rail; each SRAM is judged at its
   Liberty figure of 5.52 mW, above the specification's 3 mW.
-* The deck ran on 194 of the top's 966 windows, in sign-off's own draw.
+* The deck runs on 194 of the top's 966 windows a draw; three draws on run-20's GDS covered
+  324 of the 966 grid cells, with no judged marker, and the rest were not run.
 * Two slice mutants and three top mutants survive (runs/trial_netlist.rst).
 * The README's Open items list the flow's own limits (one set of constraints for the repairs,
   the ECO's route over the whole top, the skipped repair at global route).

@@ -186,8 +186,9 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
 - The top's feed points come from an assumed bump array of 40 um per rail, not from a chip
   bump map. Sign-off takes each SRAM at the 5.52 mW of its Liberty view, above the 3 mW per
   SRAM at which the specification states the drop.
-- The deck runs on 194 of the die's 966 windows a draw. On run-20's GDS only sign-off's own
-  draw was run; three draws were run on run-9's (316 grid cells).
+- The deck runs on 194 of the die's 966 windows a draw. Three draws on run-20's GDS covered
+  324 of the 966 grid cells, with no judged marker (runs/closure.rst, The deck on three
+  draws); the other windows were not run.
 - Capture skew takes clock leaves that also carry a dummy load of the tree builder since commit
   5f45e7b. A diagnostic session on run-15's routed database left the window's
   `clkbuf_1_0__f_u_window/hi_clk` unreported, although run-15's own first round padded it;
