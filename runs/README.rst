@@ -319,6 +319,26 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - 94,148 die
      - closure.rst
+   * - run-22
+     - ``lin_slice``
+     - ``make signoff`` from an empty build folder at 4d1d4db: slice built, equal to run-20's byte for byte
+     - as run-20
+     - as run-20
+     - as run-20
+     - 0
+     - as run-20
+     - 8,761.5 die
+     - closure.rst
+   * - run-22
+     - ``thaw_lin``
+     - the same make: the top's M9 supply pins; to global route with run-20's figures and every instance where run-20's stands; in its detailed route at the session's stop
+     - -31.8 (placement), 0 (global route, estimated)
+     - -51.9 (placement), 0 (global route, estimated)
+     - -14.4 (placement, before repair), +15.0 (global route, estimated)
+     - 0
+     - -
+     - 94,148 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads
