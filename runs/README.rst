@@ -321,7 +321,7 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-22
      - ``lin_slice``
-     - ``make signoff`` from an empty build folder at 4d1d4db: slice built, equal to run-20's byte for byte
+     - ``make signoff`` from an empty build folder at 4d1d4db: slice built, equal to run-20's byte for byte, and signed off in the same make (PASS, 28 checks)
      - as run-20
      - as run-20
      - as run-20

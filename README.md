@@ -17,8 +17,8 @@ Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); o
 
 - **`lin_slice` is signed off.** `signoff run signoff/lin_slice.toml` ends in `SIGNOFF PASS`
   (28 checks) on run-2's layout, again at the limits fixed at RTL freeze (commit 5526055), and
-  in every build from an empty build folder since: run-11, run-13, run-14, run-17, run-19 and
-  run-20 (setup +23.1 ps, hold +7.9 ps, 54.0 mW since run-14).
+  in every build from an empty build folder since: run-11, run-13, run-14, run-17, run-19,
+  run-20 and run-22 (setup +23.1 ps, hold +7.9 ps, 54.0 mW since run-14).
 - **`thaw_lin` is signed off on run-20's layout.** Run-20 is `make signoff` from an empty build
   folder at commit d008bab, whose RTL, constraints and flow are release 1.0's. Its own
   sign-off ended in `SIGNOFF FAIL` on two items that are not figures of the design: run-17's
