@@ -32,7 +32,32 @@ source flow/rc.tcl
 read_spef $::env(VIEW_SPEF)
 
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name thaw_lin_$corner -cell_name thaw_lin $::env(VIEW_DIR)/thaw_lin_$corner.lib
+set view $::env(VIEW_DIR)/thaw_lin_$corner.lib
+write_timing_model -library_name thaw_lin_$corner -cell_name thaw_lin $view
+
+# SUPPLIES
+# The top's M9 straps are its VDD and VSS pins, and write_timing_model writes them as signal
+# input pins, which a timing tool would read as two unconnected inputs. They become supply
+# pins (pg_pin) with the library's voltage map at the corner's nominal voltage, as in the
+# slice's views (flow/abstract.tcl, SUPPLIES).
+set channel [open $view r]
+set text [read $channel]
+close $channel
+if {![regexp {\n(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> indent voltage]} {
+  error "top views: no nom_voltage in $view"
+}
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set pattern "\n(\\s*)pin\\(\"$net\"\\)\\s*\\{\[^\{\}\]*\\}"
+  if {[regsub $pattern $text "\n\\1pg_pin(\"$net\") \{\n\\1  voltage_name : $net;\n\\1  pg_type : $type;\n\\1\}" text] != 1} {
+    error "top views: $view has no signal pin $net to turn into a supply pin"
+  }
+}
+regsub {\n(\s*)nom_voltage\s*:\s*[0-9.]+\s*;} $text \
+  "&\n\\1voltage_map(VDD, $voltage);\n\\1voltage_map(VSS, 0.0);" text
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "top views: VDD and VSS written as supply pins of $view at $voltage V"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/thaw_lin.lef
 }
