@@ -271,5 +271,8 @@ Found in closure
        the window proof and the reset check passed on it. Run-21 placed the top with it at
        +134.4 ps of setup at SS (run-20: -31.8 ps) and was stopped in its detailed route. The
        fix was reverted, so that the RTL is that of run-20's signed-off layout; it is an open
-       item for a later release.
-     - run-20's ECO report and sign-off; run-21's placement for the reverted fix
+       item for a later release. Run-22, at the same RTL, missed by -111.6 ps before its ECO
+       and met setup at +13.1 ps at sign-off, on the same class
+       (``g_column[6].g_channel[1].u_monitor/converged`` to ``u_csr_access/core_rdata[13]``).
+     - run-20's ECO report and sign-off; run-21's placement for the reverted fix; run-22's
+       ECO report and sign-off

@@ -8,13 +8,13 @@ block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register 
 ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
 The slice is signed off: ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
-limits fixed at RTL freeze, and again in every build from an empty build folder since, run-20
-the latest. The top's figures below are run-20's (``make signoff`` from an empty build folder at
-commit d008bab, whose RTL, constraints and flow are those of release 1.0's commit 1e7a890;
-since then only the top's supply pins have changed, see `Hand-off views`_): its sign-off
-meets setup (+7.7 ps at SS), hold (+8.7 ps at FF) and every electrical, clock, IR, routing,
-LVS and deck check, and the flat timing of both levels meets every target of the
-specification at SS and FF in both modes (runs/closure.rst, run-20). The README's Status
+limits fixed at RTL freeze, and again in every build from an empty build folder since, run-22
+the latest. The top's figures below are run-22's (``make signoff`` from an empty build folder at
+commit 4d1d4db, whose RTL, constraints and flow stage inputs are those of release 1.1): its
+sign-off ends in ``SIGNOFF PASS`` and meets setup (+13.1 ps at SS), hold (+8.7 ps at FF) and
+every electrical, clock, IR, routing, LVS and deck check, and the flat timing of both levels
+meets every target of the specification at SS and FF in both modes (runs/closure.rst,
+run-22). The README's Status
 section gives the top's sign-off verdict. Every figure below names the run that made it, and
 figures that rest on the SRAM's typical-only view are estimates (see `SRAM view`_). Nothing
 was run for these notes beyond what they name.
@@ -22,7 +22,7 @@ was run for these notes beyond what they name.
 Outline
 -------
 
-The die is 681.0 x 138.2 um, 94,148 um2 from run-2 to run-20, against the
+The die is 681.0 x 138.2 um, 94,148 um2 from run-2 to run-22, against the
 specification's 100,000 um2. The slices stand at R0, west to east, with 6 um channels between
 them. A south strip of 10 um holds the input registers and the clock trunk, a north strip of
 12 um the output registers and the monitors, and a west block of 20 um the register port,
@@ -71,26 +71,26 @@ of skew over all flops and SRAM clock pins, both measured flat.
 ===================================  =================  =================  ===============
 Figure                               SS                 FF                 Run
 ===================================  =================  =================  ===============
-Flat insertion from the ``clk`` pin  485.7 ps           314.8 ps           run-20
-Flat skew over 22,296 sinks          63.1 ps            53.4 ps            run-20
-Slice clock pins (flat)              232.6 to 267.4 ps  145.8 to 175.9 ps  run-20
-Mean arrival at the port registers   431.8 ps           275.4 ps           run-20, sign-off
-Port skew of ``clk``                 30.4 ps            30.1 ps            run-20, sign-off
-``reg_clk`` insertion (flat)         160.3 ps           92.8 ps            run-20
+Flat insertion from the ``clk`` pin  485.8 ps           314.6 ps           run-22
+Flat skew over 22,296 sinks          63.3 ps            53.3 ps            run-22
+Slice clock pins (flat)              232.6 to 267.5 ps  145.8 to 176.0 ps  run-22
+Mean arrival at the port registers   431.4 ps           275.2 ps           run-22, sign-off
+Port skew of ``clk``                 30.2 ps            30.0 ps            run-22, sign-off
+``reg_clk`` insertion (flat)         160.0 ps           92.6 ps            run-22
 ===================================  =================  =================  ===============
 
 Each slice clock pin lies between the output of its trunk leaf and the two cells that it
 drives inside the slice; the range spans those bounds over the eight slices (slice 1 earliest,
-slice 6 latest). The mean arrival at the port registers is 331.5 ps at TT (run-20, sign-off);
-the flat run does not time TT. In run-20's flat run the skew splits at SS into 32.2 ps inside
+slice 6 latest). The mean arrival at the port registers is 331.2 ps at TT (run-22, sign-off);
+the flat run does not time TT. In run-22's flat run the skew splits at SS into 32.2 ps inside
 one slice (``u_slice_3``; 50 ps planned), 25.4 ps between the slices' means (20 ps planned)
-and up to 28.0 ps between the top's register groups and the slices' mean (30 ps planned);
-the second is over its planned share, as is the insertion to the slice clock pins (267.4 ps
+and up to 28.2 ps between the top's register groups and the slices' mean (30 ps planned);
+the second is over its planned share, as is the insertion to the slice clock pins (267.5 ps
 against 250 ps planned), while both limits hold. At FF the same shares are 28.2 ps, 20.8 ps
-and 24.8 ps. The full clock report at each corner, by slice, SRAM column and top register
-group, is ``runs/flat_clock_run20_SS.txt`` and ``runs/flat_clock_run20_FF.txt``, written by
-``scripts/flat_clock_report.tcl`` in run-20's ``make signoff`` (commit d008bab). Run-17's
-figures were 523.4 ps and 85.6 ps at SS.
+(also over) and 24.6 ps. The full clock report at each corner, by slice, SRAM column and top
+register group, is ``runs/flat_clock_run22_SS.txt`` and ``runs/flat_clock_run22_FF.txt``,
+written by ``scripts/flat_clock_report.tcl`` in run-22's ``make signoff`` (commit 4d1d4db).
+Run-20's figures were 485.7 ps and 63.1 ps at SS, run-17's 523.4 ps and 85.6 ps.
 
 Port budgets
 ------------
@@ -98,8 +98,9 @@ Port budgets
 Budgets count from the mean arrival of the port's clock at the block's own registers, midway
 between early and late, at each corner. The insertion delay therefore does not consume them,
 and the chip must balance the converter's and the downconverter's clocks with that mean, which
-sign-off read at 431.8 ps at SS, 331.5 ps at TT and 275.4 ps at FF from the ``clk`` pin on
-run-20's layout (run-17: 445.1 ps, 342.7 ps and 285.2 ps). The SDC states these budgets, the
+sign-off read at 431.4 ps at SS, 331.2 ps at TT and 275.2 ps at FF from the ``clk`` pin on
+run-22's layout (run-20: 431.8 ps, 331.5 ps and 275.4 ps; run-17: 445.1 ps, 342.7 ps and
+285.2 ps). The SDC states these budgets, the
 same in ``func`` and ``shift``.
 
 ============================================================  ===========  ======  ===
@@ -171,13 +172,13 @@ their own domain with a 4 ns budget.
 Chain    Ends                    Clock          Length
 =======  ======================  =============  ======================================
 0 to 3   ``scan_in[3:0]``,       ``clk``        5,542 flops each through the
-         ``scan_out[3:0]``                      slices and the top (run-20)
-4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-20)
+         ``scan_out[3:0]``                      slices and the top (run-22)
+4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-22)
          ``scan_out[4]``
 =======  ======================  =============  ======================================
 
 No chain ends on a synchroniser's first stage. The scan shift simulation passed on all five
-chains of run-4's, run-5's, run-9's, run-17's and run-20's netlists.
+chains of run-4's, run-5's, run-9's, run-17's, run-20's and run-22's netlists.
 
 Power
 -----
@@ -201,14 +202,14 @@ top, since the two levels' drops add.
 =============  =====  ================================  ==============
 Level          Share  Drop                              Run
 =============  =====  ================================  ==============
-``lin_slice``  1%     0.63% (4.4 mV)                    run-20
-``thaw_lin``   2%     1.26% on the worse rail (8.8 mV)  run-20
+``lin_slice``  1%     0.63% (4.4 mV)                    run-22
+``thaw_lin``   2%     1.31% on the worse rail (9.1 mV)  run-22
 =============  =====  ================================  ==============
 
-Both figures are sign-off's, and the two levels add to at most 1.89%. The slice's drop is
+Both figures are sign-off's, and the two levels add to at most 1.94%. The slice's drop is
 judged with ideal supplies on its 21 M6 pin straps per rail, and the top's with each slice's
 current entering at those pins. Each slice draws 54.0 mW (44.2 mW in its eight SRAMs) in
-run-20's sign-off, and the block 446.0 mW in run-20's (VSS 1.26%, VDD 1.06%).
+run-22's sign-off, and the block 446 mW in run-22's (VSS 1.31%, VDD 1.06%).
 
 SRAM view
 ---------
@@ -226,8 +227,9 @@ Hand-off views
 
 ``make views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
 levels into ``build/views``, with their checksums in ``SHA256SUMS``, and then runs ``make
-views-check`` on them. The views of run-20's layouts (``make views`` in run-20's build folder at
-commit d008bab, after its ``make signoff``):
+views-check`` on them. The views of release 1.1 (``make views`` in run-22's build folder at
+commit be4be91, after its ``make signoff``; the views' inputs are 4d1d4db's but for
+``flow/top_views.tcl``):
 
 =================================  ============
 File                               Size (bytes)
@@ -244,80 +246,76 @@ File                               Size (bytes)
 ``lin_slice/lin_slice_TT.lib``     220,663
 ``thaw_lin/thaw_lin.flow.sdc``     1,255
 ``thaw_lin/thaw_lin.func.sdc``     6,854
-``thaw_lin/thaw_lin.gds``          84,803,834
-``thaw_lin/thaw_lin.lef``          4,284,618
+``thaw_lin/thaw_lin.gds``          84,863,972
+``thaw_lin/thaw_lin.lef``          122,914
 ``thaw_lin/thaw_lin.shift.sdc``    4,130
-``thaw_lin/thaw_lin.spef``         52,932,277
-``thaw_lin/thaw_lin.v``            6,731,419
-``thaw_lin/thaw_lin_FF.lib``       540,321
-``thaw_lin/thaw_lin_SS.lib``       541,348
-``thaw_lin/thaw_lin_TT.lib``       540,587
+``thaw_lin/thaw_lin.spef``         52,939,918
+``thaw_lin/thaw_lin.v``            6,731,177
+``thaw_lin/thaw_lin_FF.lib``       540,537
+``thaw_lin/thaw_lin_SS.lib``       541,566
+``thaw_lin/thaw_lin_TT.lib``       540,804
 =================================  ============
 
 ``make views-check`` runs two checks. ``scripts/check_views.py`` reads each level's LEF, its
 three Liberty views and its netlist, and fails unless the LEF's signal pins, every Liberty
 view's pins (buses expanded) and the netlist's ports are the same names with the same
 directions, the LEF has VDD and VSS as supply pins, no Liberty view declares those supplies
-as signal pins, and every file matches ``SHA256SUMS``. On run-20's views both levels pass
+as signal pins, and every file matches ``SHA256SUMS``. On run-22's views both levels pass
 (27 items): ``thaw_lin`` 681.048 x 138.24 um with 708 signal pins, ``lin_slice`` 76.896 x
-113.94 um with 265, and all 20 files match ``SHA256SUMS``. It was run by run-20's ``make
-views``, at d008bab.
+113.94 um with 265, and all 20 files match ``SHA256SUMS``.
 
 ``scripts/readback_views.py`` reads each LEF after the platform's technology LEF in a fresh
 OpenROAD session, each Liberty view in a fresh OpenSTA session, and each GDS in KLayout, and
 fails unless OpenROAD holds the LEF's macro at the LEF's size with its pins, OpenSTA reads one
 cell of the level's name with the LEF's signal pins and its timing arcs, and the GDS has the
 level as its only top cell, a bounding box equal to the LEF's outline, and a label of each LEF
-pin's name on the pin's layer, inside the pin's shape. Run on run-20's views from this
-commit's script (``python3 scripts/readback_views.py`` on run-20's ``build/views``), it passes
-nine items and fails one:
+pin's name on the pin's layer, inside the pin's shape. On run-22's views all ten items pass:
 
 * ``lin_slice``: the LEF in OpenROAD (267 pins with VDD and VSS), each Liberty view in OpenSTA
   (265 pins, 403 timing arc sets), and the GDS (box equal to the LEF's outline, all 267 pins
-  labelled on their shapes) pass.
-* ``thaw_lin``: the LEF in OpenROAD (710 pins) and each Liberty view in OpenSTA (708 pins,
-  1,147 timing arc sets) pass. The GDS has the right top cell and outline, and its 708 signal
-  pins are labelled on their shapes, but **VDD and VSS have no label**: the top's floorplan
-  makes no supply pins, so its DEF, from which the GDS takes its labels, has none, while the
-  abstract writer makes the LEF's supply pins from the supply nets' shapes (M1 to M9). A chip
-  whose LVS finds the block's supplies by their labels cannot use this GDS as it stands. Since
-  release 1.0 the top's power grid makes its M9 straps the block's supply pins
-  (``flow/thaw_lin/pdn.tcl``, as the slice does on M6); a scratch floorplan from run-20's
-  synthesis has 135 VDD and 136 VSS pin shapes on M9, but no routed top or GDS has them yet.
+  labelled on their shapes).
+* ``thaw_lin``: the LEF in OpenROAD (710 pins with VDD and VSS), each Liberty view in OpenSTA
+  (708 pins, 1,147 timing arc sets), and the GDS (box equal to the LEF's outline, all 710
+  pins labelled on their shapes, VDD and VSS among them).
+
+The top's VDD and VSS pins are its M9 straps (``flow/thaw_lin/pdn.tcl``; 136 and 137
+rectangles on M9 in the LEF, which is 122,914 bytes against run-20's 4,284,618, when the
+abstract writer took the supply nets' shapes on M1 to M9 as the pins). Run-20's views, of
+release 1.0, had no supply label in the top's GDS. The first ``make views`` on run-22's
+layout, at 8d5917e, failed the read-back on the top's three Liberty views: with the top's
+supply pins in the database, ``write_timing_model`` wrote VDD and VSS as signal input pins.
+``flow/top_views.tcl`` now turns them into supply pins with the corner's voltage map, as the
+slice's views do (be4be91), and the second run passed.
 
 ``make views-negative`` feeds both checks faulty copies, each of which must fail: the top's
 views for the pin check, and the slice's for the read-back (a LEF that OpenROAD cannot read, a
 LEF whose outline the GDS does not have, a Liberty view that OpenSTA cannot read, and a GDS in
-which one pin's label names another pin). Both scripts of this commit were run on run-20's
-views, and every case came out as expected. The first run found a fault of the pin check's
-negative test, not of the views: its case for the slice's supplies took a ``pg_pin("VDD")``
-group for a signal pin and expected the check to fail; the case now matches only a ``pin``
-group. The SPEF is the flow's own extraction (``6_final.spef``), one file
-for both corners, and not sign-off's per-corner parasitics. Neither check judges timing.
+which one pin's label names another pin). Run in run-22's checkout at be4be91 on its views, every
+case came out as expected (11 cases of the pin check and 5 of the read-back, each with a good copy among them). The SPEF is the flow's own extraction
+(``6_final.spef``), one file for both corners, and not sign-off's per-corner parasitics.
+Neither check judges timing.
 
 Open items
 ----------
 
-No sign-off check of either level is open on run-20, and ``signoff/pending`` is empty. The
+No sign-off check of either level is open on run-22, and ``signoff/pending`` is empty. The
 README's Status section gives each level's verdict. Open beside it:
 
-* The top GDS has no VDD or VSS label (see `Hand-off views`_), so the read-back of the views
-  fails on it.
-* The top's setup margin is +7.7 ps at SS, on the register port's read-back of the CONVERGED
-  flags from column 7 (the design review's item C5), met by the ECO's padding of the read data
-  register's clock leaves. An RTL fix that takes the flags through the monitor read stage was
-  placed at +134.4 ps (run-21) and reverted, so that the RTL is that of run-20's layout. A read
-  of CONVERGED therefore returns the flags as they stand at the access, not one cycle older.
-  Flat hold at FF is +3.2 ps.
+* The top's setup margin is +13.1 ps at SS, on the register port's read-back of the CONVERGED
+  flags (the design review's item C5), met by the ECO's padding of the read data register's
+  clock leaves and its repair. An RTL fix that takes the flags through the monitor read stage
+  was placed at +134.4 ps (run-21) and reverted, so that the RTL is that of the signed-off
+  layout. A read of CONVERGED therefore returns the flags as they stand at the access, not
+  one cycle older. Flat hold at FF is +2.9 ps.
 * Two shares of the plan's clock split are exceeded while both limits hold (see `Clocks`_).
-* The slice's ``aligned`` and ``returned`` output groups and its scan enable take more than
-  their budgets on run-20's top, inside paths that meet setup (the plan's Slice budgets
-  section).
+* The slice's ``aligned`` and ``returned`` output groups, its ``sequencer`` input group (by
+  0.3 ps) and its scan enable take more than their budgets on run-22's top, inside paths that
+  meet setup (the plan's Slice budgets section).
 * The flow repairs with one set of constraints that holds the hold checks of both modes, since
   the installed OpenROAD stopped with two modes defined. The ECO stage then checks each mode's
   own constraints.
-* An ECO round that changes cells routes over the whole top (run-20's first round: 1 h 41 min
-  on 14 threads, with one retry after DRT-1231).
+* An ECO round that changes cells routes over the whole top (run-22: 59 min for the first
+  round, with one retry after DRT-1231, and 36 min for the second).
 * The flow's own repair at the top's global route is skipped, and the project's own repair
   runs once there instead. The global route reduces M6 by 10% in place of the platform's
   25%, and the detailed route stops after 34 iterations.
@@ -326,8 +324,10 @@ README's Status section gives each level's verdict. Open beside it:
 * Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
   than the specification's (see `SRAM view`_). The feed points come from the assumed bump
   array, not from a chip bump map.
-* The deck ran on 194 of 966 windows a draw; three draws on run-20's GDS covered 324 of the
-  966 grid cells, with no judged marker.
+* The deck ran on 194 of 966 windows a draw; run-22's GDS was judged in sign-off's own draw,
+  and three draws on run-20's GDS covered 324 of the 966 grid cells, with no judged marker.
 
-Not yet measured: the drop at a chip bump map, and the top built twice at one commit compared
-byte for byte.
+Not yet measured: the drop at a chip bump map. The top's detailed route of run-20 and of run-22, whose
+inputs differ only in the supply pins of run-22's power grid, were compared as DEF: equal in
+every component and every net's wiring (runs/closure.rst, run-22). The finished layouts
+differ, since the ECO's rounds took different repairs.

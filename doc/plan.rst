@@ -589,6 +589,15 @@ the top's paths shortened. On run-15's top the same report gave: codes +123.0 ps
 +81.0 ps, sequencer +2.9 ps, window +108.4 ps, scan enable +11.1 ps, scan in +69.6 ps,
 aligned -78.6 ps, errors -37.9 ps, window out -53.6 ps, returned -157.2 ps, scan out +44.9 ps.
 
+On run-22's routed top, release 1.1's layout (the same report on run-22's build, commit
+4d1d4db; ``runs/slice_budgets_run22.txt``), the margins moved by less than 2.5 ps: codes
++109.8 ps, reset +185.7 ps, sequencer -0.3 ps, window +139.4 ps, window word +722.4 ps, scan
+enable -132.6 ps, scan in +41.1 ps, aligned -28.5 ps, errors +37.0 ps, window out +75.6 ps,
+returned -96.8 ps, scan out +45.4 ps. The sequencer's ``ctl_update`` to slice 7 now takes
+0.3 ps more than its budget, so three input or output groups beside the scan enable are over:
+``aligned``, ``returned`` and ``sequencer``. Run-22's sign-off and flat timing meet setup on
+every path.
+
 Power
 -----
 

@@ -331,12 +331,12 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - closure.rst
    * - run-22
      - ``thaw_lin``
-     - the same make: the top's M9 supply pins; to global route with run-20's figures and every instance where run-20's stands; in its detailed route at the session's stop
-     - -31.8 (placement), 0 (global route, estimated)
-     - -51.9 (placement), 0 (global route, estimated)
-     - -14.4 (placement, before repair), +15.0 (global route, estimated)
+     - the same make: the top's M9 supply pins; placement, clock tree and global route as run-20's, detailed route equal to run-20's net for net; ECO round 1 taken again with padding after DRT-1231, round 2 one pad and 3 hold buffers (routed, 0 markers); sign-off PASS (29 checks, record 18/18 against run-20); own checks all pass (flat timing +13.1 ps setup, +2.9 ps hold at FF); ``--release`` PASS at both levels
+     - -31.8 (placement), 0 (global route, estimated), -111.6 (extracted, before the ECO), +4.7 (extracted, after round 1), +13.1 (sign-off)
+     - -51.9 (placement), 0 (sign-off)
+     - -14.4 (placement, before repair), +15.0 (global route, estimated), -1.3 (extracted, before the ECO), +8.7 (sign-off)
      - 0
-     - -
+     - 0 (router), 0 (deck)
      - 94,148 die
      - closure.rst
    * - run-12
