@@ -16,7 +16,7 @@ Commit
   ended that call in the top's detailed route; at 16:51 the same command in the same
   checkout and build folder took the build up again from that stage (every stage reruns only
   when its inputs' content changes), and it ended at 20:22 with status 0.
-* Released at the commit that carries this note. Its RTL, constraints, design configuration
+* Released at commit d8d6e3c, the first that carries this note. Its RTL, constraints, design configuration
   and sign-off configuration are 4d1d4db's, and so are the flow's stage inputs; the commits
   between change records, documents, and ``flow/top_views.tcl``, which writes the top's
   hand-off Liberty views and is no stage input (``make views`` only).
@@ -31,6 +31,7 @@ Run                                                         ``lin_slice``     ``
 ==========================================================  ================  ==============
 Run-22's ``make signoff`` (4d1d4db)                         PASS, 28 checks   PASS, 29 checks
 ``signoff run signoff/NAME.toml --release`` (8d5917e)       PASS, 28 checks   PASS, 29 checks
+``signoff run signoff/NAME.toml --release`` (d8d6e3c)       PASS, 28 checks   PASS, 29 checks
 ==========================================================  ================  ==============
 
 The top's sign-off in the make includes ``record``: 18 of 18 figures within 2% of run-20's,
@@ -38,7 +39,9 @@ which ``runs/signoff.csv`` holds. The ``--release`` runs (20:23 to 20:46, ``-j 4
 slice and ``-j 6`` for the top, each with its own ``--out``) were made in run-22's checkout,
 moved on to commit 8d5917e, whose stage inputs and sign-off configuration are 4d1d4db's, over
 run-22's build folder: the slice's with 28 checks (``record`` 16 of 16), the top's with 29
-(``record`` 18 of 18). Both pending lists are empty. The top's deck ran on 194 of
+(``record`` 18 of 18). The same two runs from the release commit d8d6e3c over the same build
+folder (20:49 to 21:13, ``--out build/signoff/NAME_release2``) ended the same. Both pending
+lists are empty. The top's deck ran on 194 of
 the die's 966 windows (0 judged markers).
 
 Every own check passes in run-22's make (``make own-checks``): layout figures of both levels,
