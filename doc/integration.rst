@@ -324,8 +324,8 @@ README's Status section gives each level's verdict. Open beside it:
 * Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
   than the specification's (see `SRAM view`_). The feed points come from the assumed bump
   array, not from a chip bump map.
-* The deck ran on 194 of 966 windows a draw; run-22's GDS was judged in sign-off's own draw,
-  and three draws on run-20's GDS covered 324 of the 966 grid cells, with no judged marker.
+* The deck ran on 194 of 966 windows a draw; three draws on run-22's GDS covered 325 of the
+  966 grid cells, with no judged marker.
 
 Not yet measured: the drop at a chip bump map. The top's detailed route of run-20 and of run-22, whose
 inputs differ only in the supply pins of run-22's power grid, were compared as DEF: equal in

@@ -97,9 +97,9 @@ Open items
   take more than their budgets on run-22's routed top, inside paths that meet setup.
 * The feed points come from an assumed bump array of 40 um per rail; each SRAM is judged at its
   Liberty figure of 5.52 mW, above the specification's 3 mW.
-* The deck runs on 194 of the top's 966 windows a draw; run-22's GDS was judged in sign-off's
-  draw only. Three draws on run-20's GDS covered 324 of the 966 grid cells with no judged
-  marker; the rest were not run.
+* The deck runs on 194 of the top's 966 windows a draw; three draws on run-22's GDS (sign-off's
+  own, ``--seed 2`` and ``--seed 3``) covered 325 of the 966 grid cells with no judged marker;
+  the rest were not run.
 * Two slice mutants and three top mutants survive (runs/trial_netlist.rst).
 * The README's Open items list the flow's own limits (one set of constraints for the repairs,
   the ECO's route over the whole top, the skipped repair at global route).

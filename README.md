@@ -187,10 +187,9 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
 - The top's feed points come from an assumed bump array of 40 um per rail, not from a chip
   bump map. Sign-off takes each SRAM at the 5.52 mW of its Liberty view, above the 3 mW per
   SRAM at which the specification states the drop.
-- The deck runs on 194 of the die's 966 windows a draw. Run-22's GDS was judged in sign-off's
-  own draw only; three draws on run-20's GDS, whose cells and signal wiring before the ECO are
-  run-22's, covered 324 of the 966 grid cells with no judged marker (runs/closure.rst, The
-  deck on three draws). The other windows were not run.
+- The deck runs on 194 of the die's 966 windows a draw. Three draws on run-22's GDS (sign-off's
+  own, `--seed 2` and `--seed 3`) covered 325 of the 966 grid cells with no judged marker
+  (runs/closure.rst, The deck on three draws). The other windows were not run.
 - Capture skew takes clock leaves that also carry a dummy load of the tree builder since commit
   5f45e7b. A diagnostic session on run-15's routed database left the window's
   `clkbuf_1_0__f_u_window/hi_clk` unreported, although run-15's own first round padded it;
