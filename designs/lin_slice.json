@@ -64,7 +64,8 @@
       "+test=csr +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_reg +seed=10",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=slope_range +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -505,7 +505,8 @@ def case_retune(p):
                    ctrl_word(0, p.k_min, p.k_min + 1, p.k_min + 13),
                    ctrl_word(0, p.k_min, p.mu_o_max + 1, p.k_min + 13),
                    ctrl_word(0, p.k_min, p.k_min + 2, p.k_min + 12),
-                   ctrl_word(0, p.k_min, p.k_min + 2, p.mu_s_max + 1)):
+                   ctrl_word(0, p.k_min, p.k_min + 2, p.mu_s_max + 1),
+                   ctrl_word(0, p.k_min, p.k_min + 3, p.k_min + 13)):
         case.write(CTRL, config | 1)
         case.read(STATUS)
         case.write(STATUS, 0x4)
@@ -532,9 +533,10 @@ def case_retune(p):
         f"during that update and low after it. "
         + (f"MON_RESULT of channel 15 is 1024 x 2047^2 = 4290774016 after the first block and saturates "
            f"at 0xFFFFFFFF after the second. " if saturates and last == 2 else "")
-        + f"With adaptation stopped, six CTRL writes with adapt_en set each break one bound of the set "
+        + f"With adaptation stopped, seven CTRL writes with adapt_en set each break one bound of the set "
         f"check (k below K_MIN, k above K_MAX, which also puts mu_offset below k+2, mu_offset below k+2, "
-        f"mu_offset above MU_O_MAX, mu_slope = k+12, mu_slope above MU_S_MAX). Each sets ctrl_reject, "
+        f"mu_offset above MU_O_MAX, mu_slope = k+12, mu_slope above MU_S_MAX, and mu_slope = k+13 with "
+        f"mu_offset = k+3, below mu_offset+11). Each sets ctrl_reject, "
         f"which is read and cleared, and CTRL and ACTIVE_CTRL keep their values. A last valid write with "
         f"every reserved bit set is taken into ACTIVE_CTRL at once, since adaptation is stopped, and reads "
         f"back without the reserved bits.")

@@ -37,7 +37,7 @@ def test_rounding_edges():
     half_offset = 1 << (W - 21)
     assert [int(round_offset(v, W)) for v in (half_offset - 1, half_offset, -half_offset, -half_offset - 1)] \
         == [0, 1, 0, -1]
-    half_slope = 1 << (W - 15)
+    half_slope = 1 << (W - 18)
     assert [int(round_slope(v, W)) for v in (half_slope - 1, half_slope, -half_slope, -half_slope - 1)] \
         == [0, 1, 0, -1]
 
@@ -48,7 +48,7 @@ def test_saturation():
     assert int(combine(1 << 21, 0)[1]) == 2047
     assert int(combine(0, (1 << 21) + 1024)[1]) == -2048
     assert int(round_offset((1 << (W - 1)) - 1, W)) == (1 << 19) - 1
-    assert int(round_slope((1 << (W - 1)) - 1, W)) == (1 << 13) - 1
+    assert int(round_slope((1 << (W - 1)) - 1, W)) == (1 << 16) - 1
     assert int(round_offset(-(1 << (W - 1)), W)) == -(1 << 19)
     assert int(wrap(1 << 31, 32)) == -(1 << 31)
     assert int(wrap((1 << 31) + 4, 32)) == -(1 << 31) + 4
@@ -63,11 +63,14 @@ def test_accept_rule():
 def test_ctrl_check():
     p = Params(W)
     assert ctrl_valid(CTRL_RESET, p)
-    assert ctrl_valid(ctrl_word(1, 14, 16, 27), p)
-    assert not ctrl_valid(ctrl_word(1, 14, 16, 26), p)
+    assert ctrl_valid(ctrl_word(1, 13, 15, 26), p)
+    assert not ctrl_valid(ctrl_word(1, 13, 15, 25), p)
+    assert not ctrl_valid(ctrl_word(1, 14, 16, 27), p)
     assert not ctrl_valid(ctrl_word(1, 3, 5, 16), p)
-    assert not ctrl_valid(ctrl_word(1, 4, 17, 17), p)
-    assert not ctrl_valid(ctrl_word(1, 4, 6, 30), p)
+    assert not ctrl_valid(ctrl_word(1, 4, 16, 27), p)
+    assert not ctrl_valid(ctrl_word(1, 4, 6, 27), p)
+    assert ctrl_valid(ctrl_word(1, 4, 7, 18), p)
+    assert not ctrl_valid(ctrl_word(1, 4, 7, 17), p)
 
 
 def test_one_update():
@@ -81,7 +84,7 @@ def test_one_update():
     assert (block["first"], block["end"]) == (143, 159)
     assert int(model.error[143, 0]) == -12
     assert [int(model.acc_offset[h, 0, 31]) for h in (0, 1)] == [260059136, 260034560]
-    assert [int(model.acc_slope[h, 0, 31]) for h in (0, 1)] == [1074675712, 1072807936]
+    assert [int(model.acc_slope[h, 0, 31]) for h in (0, 1)] == [134334464, 134100992]
     assert int(model.acc_offset[0, 1, 31]) == 260046848
     assert [int(model.table_offset[h, 0, 31]) for h in (0, 1)] == [63491, 63485]
     assert [int(model.table_slope[h, 0, 31]) for h in (0, 1)] == [4100, 4092]

@@ -80,13 +80,13 @@ def round_offset(offset_acc, width):
 
 def round_slope(slope_acc, width):
     acc = np.asarray(slope_acc, dtype=np.int64)
-    return np.clip((acc + (1 << (width - 15))) >> (width - 14), -(1 << 13), (1 << 13) - 1)
+    return np.clip((acc + (1 << (width - 18))) >> (width - 17), -(1 << 16), (1 << 16) - 1)
 
 
 def lms_steps(error, h, mu_o, mu_s, width):
     error = np.asarray(error, dtype=np.int64)
     d_o = error * (1 << (width - 16 - mu_o))
-    d_s = error * np.asarray(h, dtype=np.int64) * (1 << (width - 3 - mu_s))
+    d_s = error * np.asarray(h, dtype=np.int64) * (1 << (width - 6 - mu_s))
     return d_o, d_s
 
 
@@ -95,7 +95,7 @@ def identity_offset(level, width):
 
 
 def identity_slope(width):
-    return 4 * (1 << (width - 4))
+    return 4 * (1 << (width - 7))
 
 
 def accepted(level_a, level_b):
@@ -117,7 +117,7 @@ def ctrl_valid(value, params):
     f = ctrl_fields(value)
     return (params.k_min <= f["k"] <= params.k_max
             and f["k"] + 2 <= f["mu_o"] <= params.mu_o_max
-            and f["k"] + 13 <= f["mu_s"] <= params.mu_s_max)
+            and f["mu_o"] + 11 <= f["mu_s"] <= params.mu_s_max)
 
 
 # WORD PACKING

@@ -19,7 +19,7 @@ module adapt_sequencer #(
   output logic [4:0]  ctl_mu_slope
 );
 
-  localparam int K_MAX       = ACC_WIDTH - 18;
+  localparam int K_MAX       = ACC_WIDTH - 19;
   localparam int COUNT_WIDTH = (K_MAX > 8) ? K_MAX : 8;
 
   localparam logic [15:0] CONFIG_RESET = {5'd17, 5'd6, 5'd4, 1'b0};

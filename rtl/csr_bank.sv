@@ -30,9 +30,9 @@ module csr_bank #(
 );
 
   localparam int K_MIN    = 4;
-  localparam int K_MAX    = ACC_WIDTH - 18;
-  localparam int MU_O_MAX = ACC_WIDTH - 16;
-  localparam int MU_S_MAX = ACC_WIDTH - 3;
+  localparam int K_MAX    = ACC_WIDTH - 19;
+  localparam int MU_O_MAX = ACC_WIDTH - 17;
+  localparam int MU_S_MAX = ACC_WIDTH - 6;
 
   localparam logic [15:0] CONFIG_RESET = {5'd17, 5'd6, 5'd4, 1'b0};
 
@@ -87,7 +87,7 @@ module csr_bank #(
                     & (write_block <= 6'(K_MAX))
                     & (write_mu_offset >= write_block + 6'd2)
                     & (write_mu_offset <= 6'(MU_O_MAX))
-                    & (write_mu_slope >= write_block + 6'd13)
+                    & (write_mu_slope >= write_mu_offset + 6'd11)
                     & (write_mu_slope <= 6'(MU_S_MAX));
 
   assign ctrl_write = ctrl_request & ctrl_valid;

@@ -53,7 +53,7 @@ module lin_slice #(
   logic [3:0]     window_write;
   logic [6:0]     window_level;
   logic [2*W-1:0] window_word;
-  logic [33:0]    window_table_word;
+  logic [36:0]    window_table_word;
   logic [3:0][2*W-1:0] lane_word;
 
   // INPUT REGISTERS

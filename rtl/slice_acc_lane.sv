@@ -21,9 +21,9 @@ module slice_acc_lane #(
   input  logic                   hold_enable,
   input  logic                   round_enable,
   input  logic                   window_round,
-  input  logic [33:0]            window_table_word,
+  input  logic [36:0]            window_table_word,
   output logic [2*ACC_WIDTH-1:0] read_word,
-  output logic [33:0]            table_word
+  output logic [36:0]            table_word
 );
 
   localparam int W = ACC_WIDTH;
@@ -34,7 +34,7 @@ module slice_acc_lane #(
   logic [2*W-1:0] base;
   logic [2*W-1:0] sum;
   logic [2*W-1:0] hold;          // sum written on the last edge
-  logic [33:0]    rounded_word;
+  logic [36:0]    rounded_word;
   logic           read_valid;
   logic           read_clk;
   logic           sum_clk;
@@ -42,7 +42,7 @@ module slice_acc_lane #(
   logic           table_clk;
 
   // ACCUMULATOR SRAM
-  assign identity_word = {2'b01, {(W-2){1'b0}}, 2'b00, init_level, {(W-9){1'b0}}};
+  assign identity_word = {5'b00001, {(W-5){1'b0}}, 2'b00, init_level, {(W-9){1'b0}}};
 
   always_comb begin
     if (init_write) begin

@@ -23,7 +23,7 @@ module slice_channel #(
   input  logic [1:0]             window_write,
   input  logic [6:0]             window_level,
   input  logic [2*ACC_WIDTH-1:0] window_word,
-  input  logic [33:0]            window_table_word,
+  input  logic [36:0]            window_table_word,
   output logic [13:0]            out_sample,
   output logic [11:0]            out_error,
   output logic [2*ACC_WIDTH-1:0] read_word_a,
@@ -53,8 +53,8 @@ module slice_channel #(
   logic               hit_near;
   logic               hit_mid;
   logic               hit_far;
-  logic [33:0]        table_word_a;
-  logic [33:0]        table_word_b;
+  logic [36:0]        table_word_a;
+  logic [36:0]        table_word_b;
 
   // TABLE LANES
   slice_table_lane u_table_a (

@@ -17,10 +17,10 @@ module slice_lms_step #(
 
   localparam int W = ACC_WIDTH;
 
-  // The register block keeps mu_offset within K_MIN+2 .. W-16 and mu_slope within
-  // K_MIN+13 .. W-3, so the shift counts W-16-mu_offset and W-3-mu_slope fit these widths.
+  // The register block keeps mu_offset within K_MIN+2 .. W-17 and mu_slope within
+  // K_MIN+13 .. W-6, so the shift counts W-16-mu_offset and W-6-mu_slope fit these widths.
   localparam int OFFSET_SHIFT_BITS = $clog2(W - 21);
-  localparam int SLOPE_SHIFT_BITS  = $clog2(W - 19);
+  localparam int SLOPE_SHIFT_BITS  = $clog2(W - 22);
 
   logic [OFFSET_SHIFT_BITS-1:0] offset_shift;
   logic [SLOPE_SHIFT_BITS-1:0]  slope_shift;
@@ -33,7 +33,7 @@ module slice_lms_step #(
   logic                         step_clk;
 
   assign offset_shift = OFFSET_SHIFT_BITS'(5'(W - 16) - mu_offset);
-  assign slope_shift = SLOPE_SHIFT_BITS'(5'(W - 3) - mu_slope);
+  assign slope_shift = SLOPE_SHIFT_BITS'(5'(W - 6) - mu_slope);
 
   // E TIMES H AND OFFSET STEP
   clock_gate u_product_gate (

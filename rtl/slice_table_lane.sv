@@ -8,31 +8,31 @@ module slice_table_lane (
   input  logic [6:0]         init_level,
   input  logic               update_write,
   input  logic [6:0]         update_level,
-  input  logic [33:0]        update_word,     // {slope_t, offset_t}
+  input  logic [36:0]        update_word,     // {slope_t, offset_t}
   output logic signed [26:0] y,
   output logic [6:0]         level,
   output logic [4:0]         residual
 );
 
-  localparam logic [13:0] IDENTITY_SLOPE = 14'd4096;
+  localparam logic [16:0] IDENTITY_SLOPE = 17'd4096;
 
   logic [11:0] code_s0;
   logic [6:0]  level_s1;
   logic [4:0]  residual_s1;
   logic        bypass_s1;
-  logic [33:0] bypass_word_s1;
+  logic [36:0] bypass_word_s1;
   logic [6:0]  level_s2;
   logic [4:0]  residual_s2;
-  logic [33:0] word_s2;
+  logic [36:0] word_s2;
   logic [6:0]  level_s3;
   logic [4:0]  residual_s3;
   logic signed [19:0] offset_s3;
-  logic signed [18:0] product_s3;
+  logic signed [21:0] product_s3;
 
   logic        write_enable;
   logic [6:0]  write_address;
-  logic [33:0] write_word;
-  logic [33:0] read_word;
+  logic [36:0] write_word;
+  logic [36:0] read_word;
   logic        bypass_clk;
 
   // S0 INPUT REGISTER
@@ -48,7 +48,7 @@ module slice_table_lane (
   // S1 TABLE READ
   sram_128x64 #(
     .LOW_WIDTH  (20),
-    .HIGH_WIDTH (14)
+    .HIGH_WIDTH (17)
   ) u_table (
     .clk           (clk),
     .read_enable   (1'b1),
@@ -87,7 +87,7 @@ module slice_table_lane (
 
   // S3 SLOPE TIMES RESIDUAL
   always_ff @(posedge clk) begin
-    product_s3 <= $signed({{5{word_s2[33]}}, word_s2[33:20]}) * $signed({14'd0, residual_s2});
+    product_s3 <= $signed({{5{word_s2[36]}}, word_s2[36:20]}) * $signed({17'd0, residual_s2});
     offset_s3 <= $signed(word_s2[19:0]);
     level_s3 <= level_s2;
     residual_s3 <= residual_s2;
@@ -95,7 +95,7 @@ module slice_table_lane (
 
   // S4 CORRECTED VALUE
   always_ff @(posedge clk) begin
-    y <= $signed({offset_s3[19], offset_s3, 6'd0}) + $signed({{8{product_s3[18]}}, product_s3});
+    y <= $signed({offset_s3[19], offset_s3, 6'd0}) + $signed({{5{product_s3[21]}}, product_s3});
     level <= level_s3;
     residual <= residual_s3;
   end

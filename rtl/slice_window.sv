@@ -18,7 +18,7 @@ module slice_window #(
   output logic [3:0]                  write,         // both SRAMs written on the next edge
   output logic [6:0]                  level,
   output logic [2*ACC_WIDTH-1:0]      word,
-  output logic [33:0]                 table_word
+  output logic [36:0]                 table_word
 );
 
   logic       command;

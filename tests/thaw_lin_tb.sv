@@ -83,9 +83,9 @@ module thaw_lin_tb;
   int    seed = 1;
   real   clk_period = 1.0;
   int    acc_width = 32;
-  int    k_max = 14;
-  int    mu_o_max = 16;
-  int    mu_s_max = 29;
+  int    k_max = 13;
+  int    mu_o_max = 15;
+  int    mu_s_max = 26;
 
   // BENCH STATE
   int  cycle = 0;                      // clk edges so far
@@ -175,9 +175,9 @@ module thaw_lin_tb;
   function automatic int round_slope(input logic [31:0] acc);
     longint v;
     v = longint'($signed(sext_w(acc)));
-    v = (v + (64'sd1 <<< (acc_width - 15))) >>> (acc_width - 14);
-    if (v > 8191)
-      v = 8191;
+    v = (v + (64'sd1 <<< (acc_width - 18))) >>> (acc_width - 17);
+    if (v > 65535)
+      v = 65535;
     return int'(v);
   endfunction
 
@@ -186,7 +186,7 @@ module thaw_lin_tb;
   endfunction
 
   function automatic logic [31:0] identity_slope();
-    return 32'h1 << (acc_width - 2);
+    return 32'h1 << (acc_width - 5);
   endfunction
 
   function automatic logic [31:0] ctrl_word(input bit enable, input int k, input int mu_o, input int mu_s);
@@ -543,9 +543,9 @@ module thaw_lin_tb;
     end
     if (acc_width < 24 || acc_width > 32)
       fatal($sformatf("ACC_WIDTH %0d is outside 24 to 32", acc_width));
-    k_max = acc_width - 18;
-    mu_o_max = acc_width - 16;
-    mu_s_max = acc_width - 3;
+    k_max = acc_width - 19;
+    mu_o_max = acc_width - 17;
+    mu_s_max = acc_width - 6;
     if (file != 0 && (value[1] != 4 || value[2] != k_max || value[3] != mu_o_max || value[4] != mu_s_max))
       fatal($sformatf("tests/cases/params.hex gives limits %0d %0d %0d %0d, not those of ACC_WIDTH %0d",
                       value[1], value[2], value[3], value[4], acc_width));
@@ -692,7 +692,7 @@ module thaw_lin_tb;
     logic [31:0] word;
     bit valid;
     word = ctrl_word(enable, k, mu_o, mu_s);
-    valid = k >= 4 && k <= k_max && mu_o >= k + 2 && mu_o <= mu_o_max && mu_s >= k + 13 && mu_s <= mu_s_max;
+    valid = k >= 4 && k <= k_max && mu_o >= k + 2 && mu_o <= mu_o_max && mu_s >= mu_o + 11 && mu_s <= mu_s_max;
     reg_write(ADDR_CTRL, word);
     if (valid) begin
       taken = word;
@@ -847,6 +847,9 @@ module thaw_lin_tb;
     ctrl_case(1'b0, 0, 6, 17, taken);
     ctrl_case(1'b0, 31, 31, 31, taken);
     ctrl_case(1'b0, 5, 5, 18, taken);
+    ctrl_case(1'b0, 4, 7, 17, taken);
+    ctrl_case(1'b0, 4, 7, 18, taken);
+    ctrl_case(1'b0, 4, mu_o_max, mu_s_max - 1, taken);
     ctrl_case(1'b1, 3, 5, 16, taken);
     reg_check(ADDR_STATUS, INIT_DONE, ALL_BITS, "a rejected CTRL write with adapt_en starts nothing");
     ctrl_case(1'b0, 4, 6, 17, taken);
@@ -854,15 +857,15 @@ module thaw_lin_tb;
     // ROUNDING AND SATURATION THROUGH THE WINDOW
     table_load(3, 1'b0, 110, top_positive, top_positive);
     table_load(11, 1'b0, 105, bottom_negative, bottom_negative);
-    table_load(7, 1'b0, 120, identity_offset(120) + (32'h1 << (acc_width - 21)), identity_slope() - (32'h1 << (acc_width - 15)));
+    table_load(7, 1'b0, 120, identity_offset(120) + (32'h1 << (acc_width - 21)), identity_slope() - (32'h1 << (acc_width - 18)));
     table_load(7, 1'b1, 120, identity_offset(120) - (32'h1 << (acc_width - 21)) - 32'h1, ALL_BITS);
-    table_load(13, 1'b1, 98, identity_offset(98) + (32'h1 << (acc_width - 21)) - 32'h1, identity_slope() + (32'h3 << (acc_width - 15)));
+    table_load(13, 1'b1, 98, identity_offset(98) + (32'h1 << (acc_width - 21)) - 32'h1, identity_slope() + (32'h3 << (acc_width - 18)));
 
     // With the other half at zero, one table LSB moves the output only across a rounding
     // boundary, so these words sit exactly half a table LSB below a step of the output.
     table_load(14, 1'b0, 97, (32'd3216 << (acc_width - 20)) - (32'h1 << (acc_width - 21)), 32'h0);
     table_load(14, 1'b1, 97, 32'h0, 32'h0);
-    table_load(15, 1'b0, 99, 32'h0, (32'd1024 << (acc_width - 14)) - (32'h1 << (acc_width - 15)));
+    table_load(15, 1'b0, 99, 32'h0, (32'd1024 << (acc_width - 17)) - (32'h1 << (acc_width - 18)));
     table_load(15, 1'b1, 99, 32'h0, 32'h0);
     reg_write(ADDR_WIN_LO, 32'h0BAD_CAFE);
     reg_write(ADDR_WIN_HI, 32'h0FEE_DBEE);
@@ -906,7 +909,7 @@ module thaw_lin_tb;
     // after an accumulator read and used on the next edge only, by the sum register, by the
     // rounding into the table word or by the window's read data. The extra loads of an open gate
     // are never used.
-    table_load(0, 1'b1, 116, identity_offset(116) + (32'd400 << (acc_width - 20)), identity_slope() - (32'd300 << (acc_width - 14)));
+    table_load(0, 1'b1, 116, identity_offset(116) + (32'd400 << (acc_width - 20)), identity_slope() - (32'd300 << (acc_width - 17)));
     level_traffic(0, 116, 200);
     table_load(0, 1'b1, 116, identity_offset(116), identity_slope());
     level_traffic(0, 116, 100);
@@ -975,7 +978,7 @@ module thaw_lin_tb;
     equal_halves = 1'b0;
 
     // WINDOW WRITE AFTER THE UPDATES
-    table_load(0, 1'b1, 116, identity_offset(116) - (32'd400 << (acc_width - 20)), identity_slope() + (32'd300 << (acc_width - 14)));
+    table_load(0, 1'b1, 116, identity_offset(116) - (32'd400 << (acc_width - 20)), identity_slope() + (32'd300 << (acc_width - 17)));
     level_traffic(0, 116, 200);
     repeat (100) @(negedge clk);
   endtask
@@ -992,7 +995,7 @@ module thaw_lin_tb;
     // CONFIGURATION THAT THE RESET MUST CLEAR
     reg_write(ADDR_CTRL, ctrl_word(1'b0, 5, 8, 20));
     reg_write(ADDR_MON_THRESHOLD, 32'hCAFE_0001);
-    table_load(9, 1'b0, 120, identity_offset(120) + (32'h5 << (acc_width - 20)), identity_slope() + (32'h3 << (acc_width - 14)));
+    table_load(9, 1'b0, 120, identity_offset(120) + (32'h5 << (acc_width - 20)), identity_slope() + (32'h3 << (acc_width - 17)));
     level_traffic(9, 120, 100);
     reg_write(ADDR_WIN_LO, 32'h0001_2345);
     reg_write(ADDR_WIN_HI, 32'h0005_4321);
@@ -1293,6 +1296,88 @@ module thaw_lin_tb;
     repeat (20) @(negedge clk);
   endtask
 
+  // DIRECTED RUN: SLOPE RANGE
+  // Channel 0 sits at code 3551 (level 110, residual 31) in both halves, the DC input of the
+  // loop's worst mode. The halves' offsets are split by 398 output LSBs around identity, so the
+  // first update moves each slope by about 6 output LSBs per residual LSB, past the old range.
+  task automatic run_slope_range();
+    int k;
+    int block_size;
+    longint magnitude [0:10];
+    longint limit;
+    logic [31:0] count_start;
+    logic [31:0] count;
+    logic [31:0] result;
+    logic [31:0] words [0:1][0:1];
+    longint sum;
+
+    read_acc_width();
+    k = (k_max < 12) ? k_max : 12;
+    block_size = 1 << k;
+    watchdog_edges = 11 * (block_size + 200) + 20000;
+    mode = 0;
+    adc_a_code = {16{12'd3551}};
+    adc_b_code = {16{12'd3551}};
+    power_up(64, 5);
+    wait_valid();
+
+    // TABLES SPLIT AROUND IDENTITY
+    window_write(0, 1'b0, 110, identity_offset(110) + (32'd199 << (acc_width - 16)), identity_slope());
+    window_write(0, 1'b1, 110, identity_offset(110) - (32'd199 << (acc_width - 16)), identity_slope());
+    reg_check(ADDR_STATUS, INIT_DONE, ALL_BITS, "STATUS after the window writes");
+    repeat (40) @(negedge clk);
+    if (dout_sample[13:0] !== 14'd14204)
+      fail($sformatf("channel 0 dout %0d before adaptation, expected 14204", dout_sample[13:0]));
+
+    // ADAPTATION WITH THE STEPS AT THEIR LOWER LIMITS
+    reg_read(ADDR_BLOCK_COUNT, count_start);
+    reg_write(ADDR_CTRL, ctrl_word(1'b1, k, k + 2, k + 13));
+    reg_check(ADDR_STATUS, INIT_DONE | ADAPTING, ALL_BITS, "STATUS while adapting");
+    for (int block = 1; block <= 10; block++) begin
+      do
+        reg_read(ADDR_BLOCK_COUNT, count);
+      while (count < count_start + 32'(block));
+      if (count != count_start + 32'(block))
+        fail($sformatf("BLOCK_COUNT %0d passed block %0d before it was read", count - count_start, block));
+      reg_read(ADDR_MON_RESULT, result);
+
+      // Every sample of a block sees the same tables, so the sum is 2^k e^2.
+      magnitude[block] = 0;
+      while ((magnitude[block] + 1) * (magnitude[block] + 1) * block_size <= longint'(result))
+        magnitude[block]++;
+      if (magnitude[block] * magnitude[block] * block_size != longint'(result))
+        fail($sformatf("block %0d: MON_RESULT[0] %0d is not 2^%0d e^2", block, result, k));
+      $display("slope_range: block %0d, MON_RESULT[0] %0d, |e| %0d", block, result, magnitude[block]);
+      if (block == 1 && magnitude[block] != 398)
+        fail($sformatf("block 1: |e| = %0d, expected 398", magnitude[block]));
+      if (block > 1) begin
+        limit = (44 * magnitude[block - 1] + 99) / 100 + 1;
+        if (magnitude[block] > limit)
+          fail($sformatf("block %0d: |e| = %0d after %0d, above the loop-gain bound %0d",
+                         block, magnitude[block], magnitude[block - 1], limit));
+      end
+    end
+
+    // SETTLED OUTPUT AND THE HALVES' SUM
+    reg_write(ADDR_CTRL, ctrl_word(1'b0, k, k + 2, k + 13));
+    poll_status(INIT_DONE, ALL_BITS, 2 * block_size / 100 + 20, "adaptation stops");
+    repeat (40) @(negedge clk);
+    if (dout_sample[13:0] !== 14'd14204)
+      fail($sformatf("channel 0 dout %0d after the loop settled, expected 14204", dout_sample[13:0]));
+    for (int half = 0; half < 2; half++) begin
+      reg_write(ADDR_WIN_CMD, win_cmd(1'b0, 0, 1'(half), 110));
+      reg_read(ADDR_WIN_LO, words[half][0]);
+      reg_read(ADDR_WIN_HI, words[half][1]);
+    end
+    sum = longint'($signed(sext_w(words[0][0]))) + longint'($signed(sext_w(words[1][0])));
+    if (sum != 2 * longint'(identity_offset(110)))
+      fail($sformatf("offset_acc of level 110: A 0x%08h plus B 0x%08h is not twice identity", words[0][0], words[1][0]));
+    sum = longint'($signed(sext_w(words[0][1]))) + longint'($signed(sext_w(words[1][1])));
+    if (sum != 2 * longint'(identity_slope()))
+      fail($sformatf("slope_acc of level 110: A 0x%08h plus B 0x%08h is not twice identity", words[0][1], words[1][1]));
+    repeat (20) @(negedge clk);
+  endtask
+
   // TEST SELECTION
   initial begin
     for (int channel = 0; channel < 16; channel++) begin
@@ -1337,6 +1422,7 @@ module thaw_lin_tb;
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "reset_sweep": run_reset_sweep();
+      "slope_range": run_slope_range();
       default: fatal({"unknown test ", test_name});
     endcase
     finish_run();
