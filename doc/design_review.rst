@@ -26,8 +26,8 @@ First review
        -31 per block and overflows within three blocks while ``dout_valid`` is high.
      - high
      - CTRL writes are checked as a set and rejected below ``k + 2`` (offset) and
-       ``k + 13`` (slope, see case 3 of the second review). The accumulator's fraction
-       bits follow from the largest k, so ``ACC_WIDTH`` sets ``K_MAX``.
+       ``mu_offset + 11`` (slope, see case 3 of the second review and C6). The accumulator's
+       fraction bits follow from the largest k, so ``ACC_WIDTH`` sets ``K_MAX``.
      - model studies, bench ``dc`` and ``sine`` at ``K_MAX``
    * - R2
      - With each half's own residual as the slope regressor, independent noise of 1 LSB rms
@@ -152,8 +152,8 @@ Second review
        0.94 e per half and the error grows by -1.38 each block. Residuals 28 to 31
        diverge.
      - high
-     - g is measured from the level's base and the slope limit is ``k + 13``, which bounds
-       the block gain at 1.44 for any histogram.
+     - g is measured from the level's base and the slope limit is ``mu_offset + 11``, at
+       least ``k + 13``, which bounds the block gain at 1.44 for any histogram.
      - model studies, bench ``dc`` at residual 31
    * - S4
      - Stopping or retuning in mid-block either restarts the counter, so one block takes
@@ -276,3 +276,16 @@ Found in closure
        (``g_column[6].g_channel[1].u_monitor/converged`` to ``u_csr_access/core_rdata[13]``).
      - run-20's ECO report and sign-off; run-21's placement for the reverted fix; run-22's
        ECO report and sign-off
+   * - C6
+     - Channel 0 at code 3551 in both halves, level 110 of its halves written through the
+       window at identity plus and minus 199 output LSBs of offset, and the steps at their
+       lower limits (k = 12, ``mu_offset`` = 14, ``mu_slope`` = 25). The first update moves
+       half B's slope from 4.0 to 10.02, past the top of the Q4 slope accumulator, which
+       wraps to -5.98. The level's A+B slope sum changes by 16, |e| is 321 after 398 where
+       the loop gain allows 175, and the output settles at 13956 in place of 14204.
+     - high
+     - ``slope_acc`` is Q7.(W-7) and ``slope_t`` Q7.10, and the set check takes
+       ``mu_slope >= mu_offset + 11``. The specification's Slope range section bounds every
+       excursion of the loop within these formats for every accepted configuration and
+       ``ACC_WIDTH``. The accumulate loop is unchanged.
+     - bench ``slope_range`` (fails on the Q4 formats, passes on Q7)

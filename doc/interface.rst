@@ -257,7 +257,7 @@ A CTRL write is checked as a set. It is taken when
 
 * ``K_MIN <= block_log2 <= K_MAX``,
 * ``block_log2 + 2 <= mu_offset <= MU_O_MAX``, and
-* ``block_log2 + 13 <= mu_slope <= MU_S_MAX``,
+* ``mu_offset + 11 <= mu_slope <= MU_S_MAX``,
 
 and otherwise it changes nothing and sets ``ctrl_reject``. Bits outside the four fields are
 ignored. The reset value is valid for every accepted ``ACC_WIDTH``. A taken value is the

@@ -33,13 +33,13 @@ parameter of both levels, accepted from 24 to 32, and the derived limits follow 
      - 4
      - smallest block length exponent
    * - ``K_MAX``
-     - W - 18
+     - W - 19
      - largest block length exponent
    * - ``MU_O_MAX``
-     - W - 16
+     - W - 17
      - largest offset step exponent
    * - ``MU_S_MAX``
-     - W - 3
+     - W - 6
      - largest slope step exponent
 
 The chosen value of ``ACC_WIDTH`` and the reason for it are recorded under `Sizes`_.
@@ -63,14 +63,14 @@ the 14-bit output. One code LSB is four output LSBs.
      - 20
      - Q16.4 output LSBs, word bits 19:0
    * - table slope ``slope_t``
-     - 14
-     - Q4.10 output LSBs per residual LSB, word bits 45:32
+     - 17
+     - Q7.10 output LSBs per residual LSB, word bits 48:32
    * - accumulator offset ``offset_acc``
      - W
      - Q16.(W-16), word bits W-1:0
    * - accumulator slope ``slope_acc``
      - W
-     - Q4.(W-4), word bits 32+W-1:32
+     - Q7.(W-7), word bits 32+W-1:32
    * - corrected value y
      - 27
      - Q17.10 output LSBs
@@ -88,7 +88,7 @@ Bits of a 64-bit SRAM word that the formats above do not name are written as zer
 read. The slope sits above the offset in one word, so a level always switches as a pair.
 
 Identity coefficients for level L are ``offset_acc = L * 128 * 2^(W-16)`` and
-``slope_acc = 4 * 2^(W-4)``, which round to ``offset_t = 2048 * L`` and ``slope_t = 4096``.
+``slope_acc = 4 * 2^(W-7)``, which round to ``offset_t = 2048 * L`` and ``slope_t = 4096``.
 
 Correction
 ----------
@@ -107,7 +107,7 @@ For each channel, from its two lanes:
 Rounding from accumulator to table:
 
 * ``offset_t = sat20((offset_acc + 2^(W-21)) >>> (W-20))``
-* ``slope_t = sat14((slope_acc + 2^(W-15)) >>> (W-14))``
+* ``slope_t = sat17((slope_acc + 2^(W-18)) >>> (W-17))``
 
 Saturation in both is to the signed range of the table field. The rounding is computed in
 W+1 bits, so only the largest positive values can saturate.
@@ -123,13 +123,14 @@ codes fall in the same level L. Only accepted samples change the accumulators. F
 accepted sample, with the active step exponents ``mu_o`` and ``mu_s``:
 
 * ``d_o = e * 2^(W-16-mu_o)``
-* ``d_s = e * h * 2^(W-3-mu_s)``
+* ``d_s = e * h * 2^(W-6-mu_s)``
 * half A: ``offset_acc[L] -= d_o`` and ``slope_acc[L] -= d_s``
 * half B: ``offset_acc[L] += d_o`` and ``slope_acc[L] += d_s``
 
-Both steps are exact integers, because the register block keeps ``mu_o <= W-16`` and
-``mu_s <= W-3``. The accumulators wrap modulo 2^W and never saturate, so the adder and its
-bypass mux are the only logic in the accumulate loop. The steps are equal and opposite, so
+Both steps are exact integers, because the register block keeps ``mu_o <= W-17`` and
+``mu_s <= W-6``. The accumulators wrap modulo 2^W and never saturate, so the adder and its
+bypass mux are the only logic in the accumulate loop. `Slope range`_ shows that the loop
+never takes them to a wrap, nor a table to saturation. The steps are equal and opposite, so
 for every level the sum of the A and B accumulators never changes and the mean of the two
 halves' tables stays within half a table LSB of identity.
 
@@ -149,18 +150,47 @@ eigenvalue is at most its trace:
 
 ``2^(k+1-mu_o) + 124^2 * 2^(k-1-mu_s) <= 0.5 + 0.9385 = 1.44``
 
-with ``mu_o >= k + 2`` and ``mu_s >= k + 13``. Every mode of a level's error therefore
+with ``mu_o >= k + 2`` and ``mu_s >= mu_o + 11 >= k + 13``. Every mode of a level's error therefore
 changes by a factor between -0.44 and 1 from one block to the next, for any input histogram.
 The worst case is a DC input at residual 31 in both halves. The register block rejects any
 CTRL value outside these bounds, with the error bit.
+
+Slope range
+~~~~~~~~~~~
+
+The loop gain above holds only while no accumulator wraps and no table saturates, so the
+coefficients' range must hold every excursion that the loop makes. For one level, let Δo and
+Δs be the halves' differences (A minus B) of offset and slope, measured from the pair at which e
+vanishes (zero when both halves get equal codes). With both halves at residual r,
+``e = Δo + r * Δs``, and an accepted sample changes Δo by ``-2^(1-mu_o) * e`` and Δs by
+``-2^(3-mu_s) * r * e``. Over a block the pair ``θ = (Δo, Δs)`` becomes ``θ' = (I - P Φ^T D Φ) θ``, with
+``P = diag(2^(1-mu_o), 2^(3-mu_s))``, Φ the block's regressors (1, r) and D the factors, between 0
+and 1, by which sat12 shrinks each error. The nonzero eigenvalues of ``P^(1/2) Φ^T D Φ P^(1/2)``
+lie between 0 and those of M, at most 1.44, so
+
+``V = Δo^2 * 2^(mu_o-1) + Δs^2 * 2^(mu_s-3)``
+
+never grows from one block to the next, apart from rounding. Hence ``Δs^2 <= Δs0^2 + Δo0^2 * 2^(mu_o-mu_s+2)`` and
+``Δo^2 <= Δo0^2 + Δs0^2 * 2^(mu_s-mu_o-2)``, from the values Δo0 and Δs0 at the start.
+
+We take the start as any pair that e can express, ``|Δo0| <= 2048``, with both slopes within 8
+of each other, ``|Δs0| <= 16``. The register block keeps ``mu_s >= mu_o + 11``, so
+``|Δs| <= sqrt(16^2 + 2048^2 / 512) = 91.9``. The A+B sum of the level never changes, so each
+half's slope stays within 46 of the level's mean, -42 to 50 around the identity slope of 4:
+inside the +-64 of ``slope_acc`` and ``slope_t``, with 14 to spare. The same bound with
+``mu_s - mu_o <= W - 12`` keeps each half's offset within 4,222 output LSBs of the level's mean
+at W = 32, at most 20,478 against the +-32,768 of ``offset_acc`` and ``offset_t``. One block at
+``|e| = 2047`` and h = 62 moves a slope by at most 31, which the bound contains. The bound holds
+at every accepted ``ACC_WIDTH``, because the word formats scale with W and the steps are exact.
 
 Accumulator fraction bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The smallest offset step is one output LSB shifted right by ``mu_o``, and the smallest slope
 step is 2 * 2^-mu_s. Both must stay above the accumulators' LSB, so ``mu_o <= W-16`` and
-``mu_s <= W-3``. With ``mu_o >= k + 2`` the largest block exponent is ``K_MAX = W - 18``:
-2^14 cycles at W = 32 and 2^6 cycles at W = 24.
+``mu_s <= W-6``. With ``mu_s >= mu_o + 11`` and ``mu_o >= k + 2``, the largest offset step
+exponent is ``MU_O_MAX = W - 17`` and the largest block exponent ``K_MAX = W - 19``: 2^13
+cycles at W = 32 and 2^5 cycles at W = 24.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -635,7 +665,7 @@ Level           Cells    Area (um2)  Estimate
 The slice count includes the eight SRAMs, and the top's area is its own cells without the
 slices. ``ACC_WIDTH`` moves the slice by about 190 cells a bit (9,438 cells at 24 and 10,921 at
 32 with Yosys's own mapping), so no accepted width reaches 22,000. We chose ``ACC_WIDTH`` = 32,
-the nearest, which also gives the largest block of 2^14 cycles. The slice stays about 26%
+the nearest, which also gives the largest block, 2^13 cycles. The slice stays about 26%
 below its estimate. The top is about twice its estimate, mainly because of the 16 monitors,
 each with a squarer, a 32-bit saturating accumulator and a result register.
 

@@ -7,8 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from params import Params
 from thaw_lin_model import (CTRL, CTRL_RESET, Operation, ThawLinModel, accepted, combine, correct,
-                            ctrl_valid, ctrl_word, identity_offset, identity_slope, round_offset, round_slope,
-                            wrap)
+                            ctrl_valid, ctrl_word, identity_offset, identity_slope, lms_steps, round_offset,
+                            round_slope, wrap)
 
 W = 32
 
@@ -92,6 +92,30 @@ def test_one_update():
     assert [int(model.error[n, 0]) for n in (159 + 42, 159 + 43)] == [0, 1]
     assert int(model.sample[159 + 43, 0]) == 4092
     assert model.blocks[1]["first"] == 159 + 139
+
+
+def test_slope_range():
+    # DC at residual 31 with the halves' offsets split by 398 output LSBs, the steps at their
+    # lower limits: the error shrinks by the loop's factor and the halves' mean never moves.
+    for width in (24, 32):
+        p = Params(width)
+        k = min(12, p.k_max)
+        offset_a = identity_offset(110, width) + (199 << (width - 16))
+        offset_b = identity_offset(110, width) - (199 << (width - 16))
+        slope_a = slope_b = identity_slope(width)
+        magnitudes = []
+        for _ in range(10):
+            y_a = correct(round_offset(offset_a, width), round_slope(slope_a, width), 31)
+            y_b = correct(round_offset(offset_b, width), round_slope(slope_b, width), 31)
+            sample, error = (int(v) for v in combine(y_a, y_b))
+            assert sample == 14204, (width, sample)
+            magnitudes.append(abs(error))
+            d_o, d_s = (int(v) << k for v in lms_steps(error, 62, k + 2, k + 13, width))
+            offset_a, offset_b = int(wrap(offset_a - d_o, width)), int(wrap(offset_b + d_o, width))
+            slope_a, slope_b = int(wrap(slope_a - d_s, width)), int(wrap(slope_b + d_s, width))
+        assert magnitudes[:4] == [398, 175, 77, 34], (width, magnitudes)
+        assert all(b <= (44 * a + 99) // 100 + 1 for a, b in zip(magnitudes, magnitudes[1:]))
+        assert slope_a + slope_b == 2 * identity_slope(width)
 
 
 def main():
