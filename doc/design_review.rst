@@ -213,12 +213,13 @@ Found in closure
      - medium
      - Fixed in the RTL: ``u_csr_bank`` takes the addressed monitor's result into a register
        stage (``mon_read_stage``) that the flow holds in the middle of the north strip through
-       global placement, like MON_THRESHOLD's stage. ``u_csr_access`` performs the access one
-       edge after the synchronised request rises, and the stage loads on that edge, more than
-       two clk periods after the held address is launched (the functional SDC's bound from
-       reg_clk to clk). Its clock gate's enable is the synchronised request, so the crossing
-       stays a qualified one. Run-17, the first layout with it, meets setup on this class
-       at sign-off (one bit had missed by 11.2 ps before the ECO).
+       global placement, like MON_THRESHOLD's stage. The stage loads one edge after the
+       synchronised request rises, and ``u_csr_access`` performs the access on the next edge,
+       the fourth after the request flop loads, both more than two clk periods after the held
+       address is launched (the functional SDC's bound from reg_clk to clk). Its clock gate's
+       enable is the synchronised request, so the crossing stays a qualified one. Run-17, the
+       first layout with it, meets setup on this class at sign-off (one bit had missed by
+       11.2 ps before the ECO).
      - run-13's ECO report; run-15 sign-off and flat timing; run-17 sign-off
 
    * - C4

@@ -160,24 +160,25 @@ Register-port protocol
 The port is a four-phase request and acknowledge handshake on ``reg_clk``.
 
 1. The master sets ``csr_write``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``. It
-   holds all four until ``csr_ack`` is high.
+   holds all four until ``csr_ack`` is high. The master holds ``csr_req`` low while
+   ``reg_rst_n`` is low.
 2. The block performs the access and raises ``csr_ack``. After a read, ``csr_rdata`` is
    valid from the same ``reg_clk`` edge and stays valid while ``csr_ack`` is high.
 3. The master lowers ``csr_req``.
 4. The block lowers ``csr_ack``. The master may then start the next transfer.
 
 ``csr_req`` is captured in a ``reg_clk`` flop that ``reg_rst_n`` clears, together with the
-write flag, address and data, which stay held while the request is high. Only the request
-flop crosses into the clk domain, through two synchroniser flops, and the access is
-performed in the clk domain one clk edge after the synchronised request has risen. On that
-edge a register stage in the north strip takes the result of the addressed monitor, so that a
-read of MON_RESULT returns the stage's word, at most one cycle older than the monitor's. The
-address and data are bounded to two clk periods into the clk domain (the functional SDC), and
-both the stage and the access take them more than two periods after the request flop loads.
-The clk-side acknowledge returns through two ``reg_clk``
-synchroniser flops. The clk-side acknowledge and read data clear only when the synchronised
-request is low, never on ``rst_n``, so a core reset cannot take back an acknowledge that the
-master may already have seen.
+write flag, address and data, which stay held while the request is high. Only the request flop
+crosses into the clk domain, through two synchroniser flops. One clk edge after the
+synchronised request has risen, a register stage in the north strip takes the result of the
+addressed monitor, and the access is performed on the next edge, the fourth after the request
+flop loads. A read returns the register as it stood before the access edge, and MON_RESULT the
+stage's word, one cycle older. The address and data are bounded to two clk periods into the clk
+domain (the functional SDC), and both the stage and the access take them more than two periods
+after the request flop loads. The clk-side acknowledge returns through two ``reg_clk``
+synchroniser flops and the ``csr_ack`` register. The clk-side acknowledge and read data clear
+only when the synchronised request is low, never on ``rst_n``, so a core reset cannot take back
+an acknowledge that the master may already have seen.
 
 A transfer takes about five ``reg_clk`` cycles.
 
@@ -217,7 +218,7 @@ read as zero.
      - MON_THRESHOLD
      - RW
      - 0
-     - threshold for the CONVERGED flags
+     - unsigned threshold for the CONVERGED flags
    * - 0x0010
      - CONVERGED
      - R
@@ -288,10 +289,11 @@ lane given by channel and half, at the level given.
   written to that lane's two SRAMs on the same clk edge.
 * Read command: the lane's accumulator word is copied into WIN_LO and WIN_HI.
 
-The command acts only while ``adapting`` is low. Otherwise it changes neither the SRAMs nor
-the staging registers and sets ``window_reject``. WIN_CMD stores its fields in both cases. In both cases the acknowledge of the WIN_CMD write is raised only after
-the command has completed, so a following read of WIN_LO or WIN_HI returns the captured
-word.
+The command acts only while ``adapting`` is low. Otherwise it changes neither the SRAMs nor the
+staging registers and sets ``window_reject``. A command performed at edge B+142 is rejected.
+WIN_CMD stores its fields in both cases. In both cases the acknowledge of the WIN_CMD write is
+raised only after the command has completed, so a following read of WIN_LO or WIN_HI returns
+the captured word.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -315,14 +317,15 @@ Meeting requests
      - rejected with ``ctrl_reject``, pending and active unchanged
    * - two register requests
      - cannot meet, the protocol serialises them
-   * - register request while ``rst_n`` is low, or during initialisation
-     - waits without an acknowledge, and is performed at edge n_first+9
+   * - register request from edge X+3, X being the first edge that samples ``rst_n`` low, or
+       during initialisation
+     - waits without an acknowledge and is performed at edge n_first+9. An access at edge X+2
+       or earlier is performed, and the reset then clears what it wrote.
    * - ``rst_n`` while the acknowledge is high
      - the acknowledge stays high until the synchronised request falls
-   * - ``reg_rst_n`` before the request has reached the clk domain
-     - the request is dropped, nothing is performed
-   * - ``reg_rst_n`` after the clk domain has performed the access
-     - the access stands, ``csr_ack`` and ``csr_rdata`` are cleared
+   * - ``reg_rst_n`` during a transfer
+     - an access performed before the synchronised request falls stands, otherwise the
+       request is dropped; ``csr_ack`` and ``csr_rdata`` are cleared
    * - W1C write to STATUS in the cycle that sets a reject bit
      - the bit is set; the write cannot meet its own reject, so the order is free otherwise
    * - update engine table writes and channel reads
@@ -349,11 +352,14 @@ arrives.
 The top keeps to these rules, and the slice does not check them:
 
 * ``ctl_window`` is low for every sample before n_first.
+* ``ctl_window`` is low for every sample n from u-10 to u+128, where u is the edge that
+  captures a ``ctl_update`` pulse.
 * ``ctl_mu_offset`` and ``ctl_mu_slope`` change only while no accepted sample is between the
   error stage and its accumulator write.
 * No ``ctl_update`` pulse arrives while an update is running.
 * Window commands arrive at least four edges apart, and only while no block or update
   runs.
+* No window command and no ``ctl_update`` pulse arrive before ``stat_ready`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +423,7 @@ The top keeps to these rules, and the slice does not check them:
    * - ``coef_rdata``
      - out
      - 2W
-     - ``{slope_acc, offset_acc}`` of the last read command, held
+     - ``{slope_acc, offset_acc}`` of the last read command, held, also through ``rst_n``
    * - ``out_sample``
      - out
      - 28
@@ -462,6 +468,9 @@ Slice timing, in slice edges (the top's C1 register loads sample n at edge n+1):
      - captured at edge n+2
    * - ``ctl_window``
      - value captured at edge n+6 applies to sample n
+   * - ``ctl_mu_offset``, ``ctl_mu_slope``
+     - ``ctl_mu_offset`` captured at edge n+7 and ``ctl_mu_slope`` captured at edge n+8 apply
+       to sample n
    * - ``out_sample``, ``out_error``, ``out_valid``, ``out_window``
      - loaded at edge n+8
    * - ``stat_ready``
@@ -469,5 +478,6 @@ Slice timing, in slice edges (the top's C1 register loads sample n at edge n+1):
    * - ``ctl_update``
      - a pulse captured at edge B+10 makes the engine read level L at edge B+12+L
    * - ``coef_valid``
-     - a write command captured at edge c writes both SRAMs at edge c+2; a read command
-       captured at edge c loads ``coef_rdata`` at edge c+3
+     - ``coef_write``, ``coef_lane``, ``coef_level`` and ``coef_wdata`` are captured with
+       ``coef_valid`` at edge c. A write command captured at edge c writes both SRAMs at edge
+       c+2; a read command captured at edge c loads ``coef_rdata`` at edge c+3

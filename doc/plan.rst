@@ -186,12 +186,13 @@ throughout.
 Convergence monitors
 ~~~~~~~~~~~~~~~~~~~~
 
-For each channel the top sums ``e^2`` over every sample of a block, accepted or not, in 32
-bits that saturate at 2^32 - 1. When the block ends the sum is latched into the channel's
-MON_RESULT register at edge B+10, the channel's CONVERGED flag is set to
-``MON_RESULT < MON_THRESHOLD`` one edge later, and the sum restarts from zero for the next
-block. MON_THRESHOLD reaches the monitors through one register stage at the top, so a
-MON_THRESHOLD write performed at edge B+9 or earlier counts for the block. Both hold their values while adaptation is stopped.
+For each channel the top sums ``e^2`` over every sample of a block, accepted or not, in 32 bits
+that saturate at 2^32 - 1. When the block ends the sum is latched into the channel's MON_RESULT
+register at edge B+10, the channel's CONVERGED flag is set to ``MON_RESULT < MON_THRESHOLD``,
+compared unsigned, one edge later, and the sum restarts from zero for the next block.
+MON_THRESHOLD reaches the monitors through one register stage at the top, so a MON_THRESHOLD
+write performed at edge B+9 or earlier counts for the block. Both hold their values while
+adaptation is stopped.
 
 Pipeline
 --------
@@ -330,7 +331,8 @@ Let R be the first clk edge at which the first flop of the core reset synchronis
      - Edge or sample
    * - slices leave reset (first edge with the slice reset inactive)
      - edge R+3
-   * - initialisation writes level L of all 8 SRAMs of every slice
+   * - initialisation writes level L of all 8 SRAMs of every slice with its identity
+       coefficients
      - edge R+3+L, L = 0 .. 127
    * - first valid sample n_first (its table read meets the last initialisation write)
      - sample R+127
@@ -350,13 +352,17 @@ Let R be the first clk edge at which the first flop of the core reset synchronis
      - edge B+15+L
    * - pending configuration taken (a CTRL write performed at edge B+131 or earlier counts)
      - edge B+132
+   * - BLOCK_COUNT counts the update
+     - edge B+142
    * - next block, if enabled, starts at
      - sample B+139
 
-Samples before n_first read words that initialisation has not yet written, and their
-outputs are undefined while ``dout_valid`` is low. ``dout_valid`` stays high from n_first
-until the next reset. The first block can begin no earlier than n_first, so nothing computed
-from an unwritten word is ever accumulated or summed.
+Samples before n_first read words that initialisation has not yet written, and their outputs
+are undefined while ``dout_valid`` is low. ``dout_valid`` stays high from n_first until the
+next reset. ``dout_valid`` is low after edge X+5 of a reset, X being the first edge that
+samples ``rst_n`` low; up to then it follows the samples already in the output stages. The
+first block can begin no earlier than n_first, so nothing computed from an unwritten word is
+ever accumulated or summed.
 
 With a CTRL write that waits during initialisation, the first block starts at sample
 n_first+16. The next block after sample B starts at B+139, so with adaptation enabled the

@@ -25,13 +25,13 @@ module csr_access (
     .data_out (req_sync)
   );
 
-  // The access comes one edge after the synchronised request rises. The register bank's
-  // monitor read stage loads on that edge (read_load), so the read data register takes the
-  // addressed monitor's result from the stage. The held fields are launched by the reg_clk edge
-  // that launches the request, and the functional SDC bounds their paths into clk to two clk
-  // periods. The stage first loads on the third clk edge at which the synchroniser's first
-  // stage can see the request, more than two periods after that launch, so the stage and the
-  // access both take settled fields.
+  // The register bank's monitor read stage loads one edge after the synchronised request
+  // rises (read_load), and the access comes on the next edge, the fourth after the request
+  // flop loads, so the read data register takes the addressed monitor's result from the stage.
+  // The held fields are launched by the reg_clk edge that launches the request, and the
+  // functional SDC bounds their paths into clk to two clk periods. The stage first loads on the
+  // third clk edge at which the synchroniser's first stage can see the request, more than two
+  // periods after that launch, so the stage and the access both take settled fields.
   always_ff @(posedge clk) begin
     req_live <= req_sync;
   end
