@@ -155,7 +155,7 @@ Register port
 The register port is a four-phase request and acknowledge handshake on ``reg_clk`` with a
 16-bit byte address and 32-bit data. The master holds ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` with ``csr_req`` high until ``csr_ack`` rises, and starts the next transfer only
-after ``csr_ack`` has fallen. A transfer takes about five ``reg_clk`` cycles. No request is
+after ``csr_ack`` has fallen. A transfer takes about eight ``reg_clk`` cycles. No request is
 acknowledged while the logic behind it is in reset. The protocol, the register map and the
 outcome of requests that meet are in the Thaw-LIN interface, sections Register-port protocol,
 Register map and Meeting requests.

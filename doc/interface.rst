@@ -180,7 +180,10 @@ synchroniser flops and the ``csr_ack`` register. The clk-side acknowledge and re
 only when the synchronised request is low, never on ``rst_n``, so a core reset cannot take back
 an acknowledge that the master may already have seen.
 
-A transfer takes about five ``reg_clk`` cycles.
+``csr_ack`` rises on the fourth ``reg_clk`` edge after ``csr_req`` rises, and on the fifth
+after a WIN_CMD write, whose SRAM write takes seven more clk edges. It falls on the fourth
+``reg_clk`` edge after ``csr_req`` falls, so a whole transfer takes about eight ``reg_clk``
+cycles.
 
 Register map
 ------------
