@@ -315,8 +315,9 @@ views-negative:
 # OWN CHECKS
 # What sign-off does not measure: cell mix, hold buffers, utilisation and the M6 bundles of
 # both routed levels, and the four-state reset simulation. check-selftest feeds each check
-# bad inputs made from the good ones, and fails unless every bad input fails.
-.PHONY: check-layout-slice check-layout-top reset-xcheck check-selftest
+# bad inputs made from the good ones, and fails unless every bad input fails. m6-negative
+# narrows the slice's M6 bundles to 28 tracks, which both reservation checks must fail.
+.PHONY: check-layout-slice check-layout-top reset-xcheck check-selftest m6-negative
 check-layout-slice: lin_slice-abstract
 	mkdir -p build/checks
 	$(OPENROAD) -exit -no_init -threads 2 -python scripts/check_layout.py --level lin_slice \
@@ -331,8 +332,14 @@ reset-xcheck:
 	bash scripts/reset_xcheck.sh --out build/checks/reset_xcheck
 
 check-selftest: lin_slice-abstract thaw_lin-final
-	SLICE_ODB=$(SLICE)/6_final.odb TOP_ODB=$(TOP)/6_final.odb SLICE_LEF=$(ABSTRACT)/lin_slice.lef \
-	  CHECKS_DIR=build/checks OPENROAD=$(OPENROAD) bash tests/checks/run.sh
+	status=0; SLICE_ODB=$(SLICE)/6_final.odb TOP_ODB=$(TOP)/6_final.odb SLICE_LEF=$(ABSTRACT)/lin_slice.lef \
+	  CHECKS_DIR=build/checks OPENROAD=$(OPENROAD) bash tests/checks/run.sh || status=1; \
+	$(MAKE) --no-print-directory m6-negative || status=1; exit $$status
+
+m6-negative: lin_slice-abstract
+	PLACED_ODB=$(SLICE)/3_place.odb SYNTH_ODB=$(SLICE)/1_synth.odb SLICE_ODB=$(SLICE)/6_final.odb \
+	  SLICE_LEF=$(ABSTRACT)/lin_slice.lef CHECKS_DIR=build/checks OPENROAD=$(OPENROAD) \
+	  bash tests/checks/m6_negative.sh
 
 # SCAN SHIFT
 # A pattern through every chain of the routed netlists, the slice alone and inside the top

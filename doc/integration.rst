@@ -30,8 +30,9 @@ synchronisers, sequencer and coefficient window. Each slice is 76.9 x 113.9 um (
 8,761.5 um2 in run-2.
 
 The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9. The slices block
-M1 to M6 except for the M6 track bundles that they leave free for the top. The block's LEF is
-written with its occupied layers bloated, so the chip sees M1 to M9 as taken over the outline.
+M1 to M6 except for the M6 track bundles, a third of each slice's M6 tracks, that they leave
+free for the top's converter bus and clock trunk. The block's LEF is written with its occupied
+layers bloated, so the chip sees M1 to M9 as taken over the outline.
 
 Pins
 ----

@@ -449,8 +449,13 @@ and SRAMs over the core). Trial-1 gave a die of 76.9 x 113.9 um. The eight SRAMs
 
 The slice routes on M1 to M6. M5 straps run over the logic and across the SRAMs' M4 rails, and
 M6 straps over the whole height are the supply pins. Both strap layers repeat every 5.4 um. The
-top's third of M6 is a bundle of 28 of the 84 tracks in each strap period, kept between the
-straps over the whole width, so that every part of the slice keeps M6 supply above it.
+top's third of M6 is kept as one bundle of tracks midway between the strap pairs in each whole
+strap period of the core, over the whole width, so that every part of the slice keeps M6 supply
+above it. The third is counted over the whole die, although the die's margins and the partial
+period at the top of the core hold no bundle. Trial-1's die is 1,780 M6 tracks tall and its
+core holds 20 whole periods, so a third (594 tracks) takes bundles of 30 of the 84 tracks in a
+period. The 20 bundles hold 600 tracks (33.7%), and each stands about 1.4 um clear of the
+straps on either side.
 
 Top
 ~~~

@@ -287,18 +287,18 @@ for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             supply_layers |= {shape.getTechLayer().getName() for shape in pin.getBoxes()}
 check("supply pins", supply_layers == {"M6"}, f"on {', '.join(sorted(supply_layers)) or 'no layer'}")
-m6_pitch = tech.findLayer("M6").getPitch()
-reserved = 0
-full_width = True
-for obstruction in block.getObstructions():
-    box = obstruction.getBBox()
-    if box.getTechLayer().getName() == "M6":
-        reserved += box.yMax() - box.yMin()
-        full_width = full_width and box.xMin() <= die.xMin() and box.xMax() >= die.xMax()
-share = reserved / (core.yMax() - core.yMin())
-check("M6 reservation", 0.30 <= share <= 0.36 and full_width,
-      f"{reserved // m6_pitch} of {(core.yMax() - core.yMin()) // m6_pitch} M6 tracks "
-      f"({100 * share:.1f}%) in bundles across the whole width (target a third)")
+# M6 RESERVATION
+# The top takes a third of the M6 tracks over the whole die, margins included.
+m6_grid = block.findTrackGrid(tech.findLayer("M6"))
+die_tracks = [y for y in m6_grid.getGridY() if die.yMin() <= y <= die.yMax()]
+bundles = [obstruction.getBBox() for obstruction in block.getObstructions()
+           if obstruction.getBBox().getTechLayer().getName() == "M6"]
+reserved = sum(1 for y in die_tracks if any(box.yMin() < y < box.yMax() for box in bundles))
+full_width = all(box.xMin() <= die.xMin() and box.xMax() >= die.xMax() for box in bundles)
+share = 100 * reserved / len(die_tracks) if die_tracks else 0.0
+check("M6 reservation", bool(die_tracks) and 3 * reserved >= len(die_tracks) and full_width,
+      f"{reserved} of {len(die_tracks)} M6 tracks of the die ({share:.1f}%) in {len(bundles)} bundles, "
+      f"{'all' if full_width else 'not all'} across the whole width (at least a third)")
 
 print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} of the floorplan and scan checks failed")
 sys.exit(1 if failures else 0)

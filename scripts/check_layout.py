@@ -1,4 +1,5 @@
 import argparse
+import fractions
 import pathlib
 import re
 import sys
@@ -14,7 +15,7 @@ UTILISATION_TARGET_PCT = 52.0
 # 60%. Beyond that the slice has outgrown the plan's budgets, and the room left for the delay
 # cells beside the SRAM pin edges is taken.
 UTILISATION_LIMIT_PCT = 60.0
-M6_SHARE_LIMIT_PCT = 30.0
+M6_SHARE_LIMIT = fractions.Fraction(1, 3)
 SRAM = "fakeregfile_128x64"
 
 # Fill, decap and tap cells carry no logic and are left out of every cell count
@@ -314,10 +315,10 @@ def check_m6_reservation(level, block, tech, lef, dbu):
         if all(gap(wire, rect) >= spacing_to(layer, rect, rule, run) for rect, rule in blocked):
             free += 1
     share = 100 * free / len(wires) if wires else 0.0
-    report(share >= M6_SHARE_LIMIT_PCT, "m6_reservation", level, f"{share:.1f}%",
-           f"{count(free)} of {count(len(wires))} M6 tracks free in {len(bundles)} bundles of the "
-           f"abstract; {count(inside - free)} more tracks lie in a bundle but within the M6 spacing "
-           f"of an obstruction or pin", f"limit at least {M6_SHARE_LIMIT_PCT:.0f}%")
+    report(bool(wires) and free >= M6_SHARE_LIMIT * len(wires), "m6_reservation", level, f"{share:.1f}%",
+           f"{count(free)} of {count(len(wires))} M6 tracks of the die free in {len(bundles)} bundles of "
+           f"the abstract; {count(inside - free)} more tracks lie in a bundle but within the M6 spacing "
+           f"of an obstruction or pin", f"limit at least {M6_SHARE_LIMIT} of the die's tracks")
     return layer, bundles
 
 
