@@ -332,9 +332,9 @@ edge. Each is taken by bypass when it was accepted and hit the same level:
      - SRAM read data
 
 The newest value wins. For back-to-back hits on one level the sum register, the 2:1 mux and
-the adder form a one-cycle loop, which is the slice's critical path by design. The half A
-lane negates its steps before the loop, so the loop holds one adder and one mux in both
-lanes. This follows the forwarding unit for register operands in "Um Caminho de Dados
+the adder form a one-cycle loop, which is the slice's critical path by design. Both lanes
+take one registered step, which half A subtracts. A subtractor is the same adder with the step
+inverted and a carry in, so the loop holds one adder and one mux in both lanes. This follows the forwarding unit for register operands in "Um Caminho de Dados
 Pipeline Para a ISA MIPS: Aprendendo na Prática", section 3, with the difference that the
 accumulators never stall.
 
@@ -485,7 +485,7 @@ and SRAMs over the core). Trial-1 gave a die of 76.9 x 113.9 um. The eight SRAMs
 
 The slice routes on M1 to M6. M5 straps run over the logic and across the SRAMs' M4 rails, and
 M6 straps over the whole height are the supply pins. Both strap layers repeat every 5.4 um. The
-top's third of M6 is kept as one bundle of tracks between the strap pairs in each whole strap
+top's third of M6 is kept as one bundle of tracks midway between the strap pairs in each whole strap
 period of the core, over the whole width, so that every part of the slice keeps M6 supply
 above it. The third is counted over the whole die, although the die's margins and the partial
 period at the top of the core hold no bundle. Trial-1's die is 1,780 M6 tracks tall and its

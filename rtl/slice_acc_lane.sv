@@ -1,7 +1,8 @@
 // Accumulator lane: read-modify-write of one half's coefficients with in-flight bypass.
 
 module slice_acc_lane #(
-  parameter int ACC_WIDTH = 32
+  parameter int ACC_WIDTH = 32,
+  parameter bit SUBTRACT  = 1'b0              // half A takes the step with the opposite sign
 ) (
   input  logic                   clk,
   input  logic                   scan_en,
@@ -92,6 +93,8 @@ module slice_acc_lane #(
   end
 
   // ACCUMULATE LOOP
+  // Half A subtracts the step. A subtractor is the same adder with the step inverted and a
+  // carry in, so the loop holds one adder and one mux in both lanes.
   assign base = hit_near ? sum : read_word;
 
   clock_gate u_sum_gate (
@@ -102,8 +105,8 @@ module slice_acc_lane #(
   );
 
   always_ff @(posedge sum_clk) begin
-    sum[2*W-1:W] <= base[2*W-1:W] + step[2*W-1:W];
-    sum[W-1:0] <= base[W-1:0] + step[W-1:0];
+    sum[2*W-1:W] <= SUBTRACT ? base[2*W-1:W] - step[2*W-1:W] : base[2*W-1:W] + step[2*W-1:W];
+    sum[W-1:0] <= SUBTRACT ? base[W-1:0] - step[W-1:0] : base[W-1:0] + step[W-1:0];
   end
 
   clock_gate u_hold_gate (

@@ -41,8 +41,7 @@ module slice_channel #(
   logic               accept;
   logic signed [11:0] error;
   logic [5:0]         regressor;
-  logic [2*W-1:0]     step_a;
-  logic [2*W-1:0]     step_b;
+  logic [2*W-1:0]     step;
   logic [1:0]         read_enable;
   logic [6:0]         read_address;
   logic [1:0]         write_enable;
@@ -114,8 +113,7 @@ module slice_channel #(
     .regressor   (regressor),
     .mu_offset   (mu_offset),
     .mu_slope    (mu_slope),
-    .step_a      (step_a),
-    .step_b      (step_b)
+    .step        (step)
   );
 
   // ACCUMULATOR LANES
@@ -144,7 +142,8 @@ module slice_channel #(
   );
 
   slice_acc_lane #(
-    .ACC_WIDTH (W)
+    .ACC_WIDTH (W),
+    .SUBTRACT  (1'b1)
   ) u_acc_a (
     .clk               (clk),
     .scan_en           (scan_en),
@@ -156,7 +155,7 @@ module slice_channel #(
     .init_level        (init_level),
     .window_write      (window_write[0]),
     .window_word       (window_word),
-    .step              (step_a),
+    .step              (step),
     .hit_near          (hit_near),
     .hit_mid           (hit_mid),
     .hit_far           (hit_far),
@@ -170,7 +169,8 @@ module slice_channel #(
   );
 
   slice_acc_lane #(
-    .ACC_WIDTH (W)
+    .ACC_WIDTH (W),
+    .SUBTRACT  (1'b0)
   ) u_acc_b (
     .clk               (clk),
     .scan_en           (scan_en),
@@ -182,7 +182,7 @@ module slice_channel #(
     .init_level        (init_level),
     .window_write      (window_write[1]),
     .window_word       (window_word),
-    .step              (step_b),
+    .step              (step),
     .hit_near          (hit_near),
     .hit_mid           (hit_mid),
     .hit_far           (hit_far),

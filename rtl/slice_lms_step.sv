@@ -1,4 +1,4 @@
-// LMS step of one channel, with opposite signs for its two halves.
+// LMS step of one channel, added by half B and subtracted by half A.
 
 module slice_lms_step #(
   parameter int ACC_WIDTH = 32
@@ -11,8 +11,7 @@ module slice_lms_step #(
   input  logic [5:0]             regressor,
   input  logic [4:0]             mu_offset,
   input  logic [4:0]             mu_slope,
-  output logic [2*ACC_WIDTH-1:0] step_a,          // {slope, offset}, edge n+9
-  output logic [2*ACC_WIDTH-1:0] step_b
+  output logic [2*ACC_WIDTH-1:0] step             // {slope, offset}, edge n+9
 );
 
   localparam int W = ACC_WIDTH;
@@ -25,10 +24,8 @@ module slice_lms_step #(
   logic [OFFSET_SHIFT_BITS-1:0] offset_shift;
   logic [SLOPE_SHIFT_BITS-1:0]  slope_shift;
   logic signed [17:0]           product;
-  logic signed [17:0]           product_negated;
   logic signed [W-1:0]          offset_step;
   logic signed [W-1:0]          slope_step;
-  logic signed [W-1:0]          slope_step_negated;
   logic                         product_clk;
   logic                         step_clk;
 
@@ -48,13 +45,8 @@ module slice_lms_step #(
     offset_step <= $signed({{(W-12){error[11]}}, error}) <<< offset_shift;
   end
 
-  // SIGNED STEPS
-  // The slope product is negated ahead of its shift, which keeps the long negation off the
-  // shift count path. The product never reaches -2^17, so its negation fits 18 bits.
-  assign product_negated = -product;
+  // SLOPE STEP
   assign slope_step = $signed({{(W-18){product[17]}}, product}) <<< slope_shift;
-  assign slope_step_negated =
-    $signed({{(W-18){product_negated[17]}}, product_negated}) <<< slope_shift;
 
   clock_gate u_step_gate (
     .clk     (clk),
@@ -63,11 +55,8 @@ module slice_lms_step #(
     .gclk    (step_clk)
   );
 
-  // Half A is negated here, ahead of the accumulate loop, so both lanes' loops hold
-  // one adder and one mux.
   always_ff @(posedge step_clk) begin
-    step_a <= {slope_step_negated, -offset_step};
-    step_b <= {slope_step, offset_step};
+    step <= {slope_step, offset_step};
   end
 
 endmodule
