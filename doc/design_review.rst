@@ -288,5 +288,7 @@ Found in closure
      - ``slope_acc`` is Q7.(W-7) and ``slope_t`` Q7.10, and the set check takes
        ``mu_slope >= mu_offset + 11``. The specification's Slope range section bounds every
        excursion of the loop within these formats for every accepted configuration and
-       ``ACC_WIDTH``. The accumulate loop is unchanged.
+       ``ACC_WIDTH``. To keep the slice inside its outline with the wider table, half A
+       subtracts the one registered step in place of adding a negated copy, so the loop
+       still holds one adder and one mux.
      - bench ``slope_range`` (fails on the Q4 formats, passes on Q7)
