@@ -17,9 +17,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# Each SRAM draws about 4 mA from its M4 rails, so M5 straps cross them every 1.08 um.
+# Each SRAM draws about 4 mA from its M4 rails, so M5 straps cross them every 1.08 um. The
+# core's M5 straps keep only 0.27 um from an SRAM's sides, so that a pair that passes within
+# 0.6 um of a pin edge is kept for the clock balance and hold cells beside that edge.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo {0.54 1.08 0.54 1.08}
+  -halo {0.27 1.08 0.27 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
