@@ -26,8 +26,8 @@ The die is 681.0 x 138.2 um, 94,148 um2 from run-2 to run-22, against the
 specification's 100,000 um2. The slices stand at R0, west to east, with 6 um channels between
 them. A south strip of 10 um holds the input registers and the clock trunk, a north strip of
 12 um the output registers and the monitors, and a west block of 20 um the register port,
-synchronisers, sequencer and coefficient window. Each slice is 76.9 x 113.9 um (trial-1),
-8,761.5 um2 in run-2.
+synchronisers, sequencer and coefficient window. Each slice is 76.464 x 113.4 um, 8,671.0
+um2 (run-25).
 
 The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9. The slices block
 M1 to M6 except for the M6 track bundles, a third of each slice's M6 tracks, that they leave

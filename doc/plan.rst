@@ -470,7 +470,7 @@ Slice
 ~~~~~
 
 The slice is a 1.5:1 tall rectangle sized from its synthesised area at 52% utilisation (cells
-and SRAMs over the core). Trial-1 gave a die of 76.9 x 113.9 um. The eight SRAMs (8.36 x
+and SRAMs over the core). Run-25 gives a die of 76.464 x 113.4 um. The eight SRAMs (8.36 x
 33.6 um each) stand in four columns of two, following the data flow:
 
 * The west column (channel 0, half A) is flipped so that its pins face east, the two middle
@@ -488,9 +488,9 @@ M6 straps over the whole height are the supply pins. Both strap layers repeat ev
 top's third of M6 is kept as one bundle of tracks midway between the strap pairs in each whole strap
 period of the core, over the whole width, so that every part of the slice keeps M6 supply
 above it. The third is counted over the whole die, although the die's margins and the partial
-period at the top of the core hold no bundle. Trial-1's die is 1,780 M6 tracks tall and its
-core holds 20 whole periods, so a third (594 tracks) takes bundles of 30 of the 84 tracks in a
-period. The 20 bundles hold 600 tracks (33.7%).
+period at the top of the core hold no bundle. Run-25's die is 1,772 M6 tracks tall and its
+core holds 20 whole periods, so a third (591 tracks) takes bundles of 30 of the 84 tracks in a
+period. The 20 bundles hold 600 tracks (33.9%).
 
 Top
 ~~~

@@ -41,7 +41,7 @@ The top's sign-off figures rest on the slice's Liberty view, and every figure th
 SRAMs rests on their typical-only view, so both are estimates; the flat run times both levels
 from their own parasitics. The RTL is frozen at commit e983dac (doc/plan.rst, RTL freeze); an
 RTL change since then has a reason from a report, a review finding or a failing test
-(doc/design_review.rst, items C2 to C5). runs/closure.rst tells each run's figures, causes and
+(doc/design_review.rst, items C2 to C6). runs/closure.rst tells each run's figures, causes and
 fixes, and runs/README.rst holds one row a run.
 
 ## Targets and results
@@ -57,13 +57,13 @@ from their own parasitics.
 |---|---|---|---|
 | Throughput | 16 samples per cycle | 16.0 | run-22, sign-off (bench `workload`) |
 | Latency, pins to pins | at most 13 cycles | 11 | run-22, sign-off (bench `workload`) |
-| Setup at SS, 1.0 GHz, slice | met after routing | +23.1 ps | run-22, sign-off |
-| Hold at FF, slice | met | +7.9 ps | run-22, sign-off |
+| Setup at SS, 1.0 GHz, slice | met after routing | +18.9 ps | run-25, sign-off |
+| Hold at FF, slice | met | +7.9 ps | run-25, sign-off |
 | Slice clock skew and insertion | 50 ps, 300 ps | 32.2 ps and 227.9 ps inside one slice at SS (flat); port skew 16.6 ps, mean arrival 216.5 ps at the slice's port registers (sign-off) | run-22, `flat-timing` and sign-off |
-| Slice outline | at most 8,800 um2 | 8,761.5 um2 | run-22, sign-off |
+| Slice outline | at most 8,800 um2 | 8,671.0 um2 (76.464 x 113.4 um) | run-25, sign-off |
 | Slice starting utilisation | 52% | 51.8% (synthesised cells and SRAMs over the core; 57.4% routed, for information) | `check-floorplan` in CI; run-22, `check-layout-slice` |
-| Slice static IR drop | 1% | 0.63% (54.0 mW, 44.2 mW of it in the SRAMs at their Liberty figure) | run-22, sign-off |
-| Slice DRC, LVS | clean | clean (0 router markers, 0 judged deck markers) | run-22, sign-off |
+| Slice static IR drop | 1% | 0.64% (53.6 mW, 44.2 mW of it in the SRAMs at their Liberty figure) | run-25, sign-off |
+| Slice DRC, LVS | clean | clean (0 router markers, 0 judged deck markers) | run-25, sign-off |
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.21% | run-22, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-22, `check-layout-slice` |
 | Top setup at SS after routing | met | +13.1 ps (CONVERGED read-back from column 6; estimate: slice Liberty view); +101.0 ps in `shift` | run-22, sign-off |
