@@ -339,6 +339,56 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - 0 (router), 0 (deck)
      - 94,148 die
      - closure.rst
+   * - run-23
+     - ``lin_slice``
+     - ``make signoff`` from an empty build folder at 5ab2bc5 (Q7 slope table, coupled slope step, 30-track M6 bundles); sign-off FAIL on goals (die 8,873.4 um2 against 8,800) and record, 26 checks pass
+     - +10.4 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 8,873.4 die
+     - closure.rst
+   * - run-23
+     - ``thaw_lin``
+     - the same make, its checkout at 55a6736 from the top's synthesis: detailed placement failed (DPL-0036, 14 instances in the strips)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure.rst
+   * - run-24
+     - ``lin_slice``
+     - ``make signoff`` from an empty build folder at 9b7eabb (half A subtracts the one step register, centred M6 bundles); sign-off FAIL on ir (1.10% on VDD beside an SRAM pin edge) and record; stopped in the top's placement
+     - +9.2 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 8,671.0 die
+     - closure.rst
+   * - run-25
+     - ``lin_slice``
+     - ``make signoff`` from an empty build folder at 926cc8c (the SRAM grid's halo 0.27 um); sign-off FAIL on record only (figures moved by the RTL change), 27 checks pass; ``--record`` on the same build PASS (27 checks)
+     - +18.9 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,671.0 die
+     - closure.rst
+   * - run-25
+     - ``thaw_lin``
+     - the same make: detailed placement failed (DPL-0036, 101 instances) in the sliver of rows that the 6.480 um channels kept between the slices
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads

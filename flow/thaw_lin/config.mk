@@ -23,6 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/lin_slice_FF.lib 
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/thaw_lin/core_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/thaw_lin/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/thaw_lin/macros.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/thaw_lin/channels.tcl
 export PDN_TCL = $(FLOW_DIR)/thaw_lin/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 

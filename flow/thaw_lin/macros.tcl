@@ -18,17 +18,6 @@ if {$placed != 8} {
   error "expected 8 slices, found $placed"
 }
 
-# CHANNELS
-# The channels between slices carry wires only. The slice pitch is rounded up to the 1.728 um
-# step, so a channel can be wider than the 3 um row halos on both sides leave free, and a
-# sliver of rows would remain in it. A hard blockage keeps cells out of that sliver.
-foreach index {0 1 2 3 4 5 6} {
-  set channel_lx [expr {round(([lindex $slice_x $index] + $slice_width) * $dbu)}]
-  set channel_ux [expr {round([lindex $slice_x [expr {$index + 1}]] * $dbu)}]
-  odb::dbBlockage_create $block $channel_lx [expr {round($slice_y * $dbu)}] $channel_ux \
-    [expr {round(($slice_y + $slice_height) * $dbu)}]
-}
-
 # The west block's registers stay in the west block through global placement.
 source $::env(FLOW_DIR)/thaw_lin/west_block.tcl
 thaw_lin_west_block_create
