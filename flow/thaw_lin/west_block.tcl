@@ -6,6 +6,11 @@
 # keeps these modules there through global placement, so that the coefficient bus runs along
 # the south strip and the read data along the north strip, both over rows. Only the window's
 # read multiplexer stays free, to gather the slices' 512 read-data bits along the north strip.
+# The register bank joins them, but for the cells that the monitors' results and flags reach
+# through logic alone (the monitor read multiplexer and the read data selection) and for the
+# monitor read stage, which stages.tcl holds in the north strip. Left free, the bank's write
+# decode, which the read stage's select shares, was drawn along the north strip, and the CTRL
+# write's path into the pending configuration crossed the die twice.
 # post_global_place.tcl removes the region, so that the repairs, the clock tree and detailed
 # placement see none.
 
@@ -47,10 +52,47 @@ proc thaw_lin_read_cone {block} {
   return $cone
 }
 
+# The register bank's cells that the monitors' outputs reach through logic alone.
+proc thaw_lin_monitor_cone {block} {
+  set cone [dict create]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match g_column* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![string match u_csr_bank/* $name] || [dict exists $cone $name] || [thaw_lin_sequential $inst]} {
+        continue
+      }
+      dict set cone $name 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
 proc thaw_lin_west_block_members {block} {
   set cone [thaw_lin_read_cone $block]
   if {[dict size $cone] < 64} {
     error "west block: the read multiplexer has only [dict size $cone] cells"
+  }
+  set monitor_cone [thaw_lin_monitor_cone $block]
+  if {[dict size $monitor_cone] < 32} {
+    error "west block: the monitor read multiplexer has only [dict size $monitor_cone] cells"
   }
   set members {}
   foreach inst [$block getInsts] {
@@ -58,6 +100,9 @@ proc thaw_lin_west_block_members {block} {
     if {[regexp {^u_(sequencer|csr_port|csr_access)/} $name]} {
       lappend members $inst
     } elseif {[string match u_window/* $name] && ![dict exists $cone $name]} {
+      lappend members $inst
+    } elseif {[string match u_csr_bank/* $name] && ![dict exists $monitor_cone $name]
+              && ![regexp {^u_csr_bank/(mon_read|u_mon_read_gate)} $name]} {
       lappend members $inst
     }
   }
