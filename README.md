@@ -15,27 +15,22 @@ monitors and an asynchronous register port.
 Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); only its
 `SIGNOFF PASS` counts as signed off.
 
-- **Both levels are signed off in one `make signoff` from an empty build folder.** Run-22 is
-  `make signoff` at commit 4d1d4db, started with the build folder empty; the session's stop
-  ended it in the top's detailed route, and the same command in the same checkout and build
-  folder took it up again from that stage and ended with status 0. `lin_slice`:
-  `SIGNOFF PASS`, 28 checks (setup +23.1 ps, hold +7.9 ps, 54.0 mW, IR 0.63%). `thaw_lin`:
-  `SIGNOFF PASS`, 29 checks, `record` among them (18 of 18 figures within 2% of run-20's):
-  setup +13.1 ps at SS, hold +8.7 ps at FF, no pin over a slew or capacitance limit, IR drop
-  1.31%, 446 mW. Every own check passes in the same make, and the flat timing of both levels
-  meets every target of the specification at SS and FF in both modes (setup +13.1 ps, hold
-  +2.9 ps at FF).
-- **Release 1.1** (doc/release.rst) is run-22's layout, with the top's VDD and VSS pins on
-  its M9 straps: `signoff run signoff/NAME.toml --release` on run-22's build ends in
-  `SIGNOFF PASS` at both levels. Release 1.0 (run-20's layout, commit 1e7a890) had no supply
-  labels in the top's GDS.
+- **The slice is signed off at this RTL; the top is not yet.** This RTL widens the slope
+  accumulator and table to Q7 and couples the slope step to the offset step, so that no
+  accumulator wraps (design review C6), and leaves a third of the slice's M6 tracks to the top.
+  `lin_slice`: run-25 (`make signoff` from an empty build folder at 926cc8c) built the slice,
+  and its sign-off in the make failed `record` alone, since the change moved its figures;
+  `signoff run signoff/lin_slice.toml --record` on the same build then ended in
+  `SIGNOFF PASS` (27 checks: setup +18.9 ps, hold +7.9 ps, 53.6 mW, IR drop 0.64%, die
+  8,671.0 um2, M6 600 of 1,772 tracks free). `thaw_lin`: **no layout of the top at this RTL has
+  been signed off.** Run-25's top failed detailed placement, and run-26's placed and built its
+  clock tree at -294.8 ps of setup; the floorplan and placement fixes that followed (commits
+  ce2add1 and 51cd2f2) are being run as run-27 (runs/closure.rst).
+- **Release 1.1** (doc/release.rst) is run-22's layout, signed off at both levels
+  (`SIGNOFF PASS` in `make signoff` and with `--release`). It is built from the RTL before
+  this change, whose slope accumulator wraps in design review C6's case, and its slice
+  leaves 31.5% of its M6 tracks to the top.
 - `signoff/pending` is empty at both levels.
-
-Closed in run-22: setup, hold, slew and capacitance at the top in every mode and corner, the
-flat timing against every target, clocks, IR drop, DRC, LVS, power, scan shift, every own
-check, the top GDS's supply labels, and a single `make signoff` from an empty build folder
-that passes at both levels. Open: the items under Open items below, first among them the
-thin margins (setup +13.1 ps at the top, flat hold +2.9 ps at FF).
 
 The top's sign-off figures rest on the slice's Liberty view, and every figure that involves the
 SRAMs rests on their typical-only view, so both are estimates; the flat run times both levels
@@ -46,9 +41,9 @@ fixes, and runs/README.rst holds one row a run.
 
 ## Targets and results
 
-Every figure is from run-22: `make signoff` from an empty build folder at commit 4d1d4db,
-whose stage inputs (RTL, constraints, flow) are release 1.1's (runs/closure.rst, run-22).
-Earlier runs' figures are in runs/README.rst. A figure in bold misses its target. Figures
+The slice's figures are run-25's, at this RTL. The top's and the flat run's are run-22's,
+release 1.1's layout at the RTL before this change (commit 4d1d4db); no top at this RTL has
+been signed off yet. Earlier runs' figures are in runs/README.rst. A figure in bold misses its target. Figures
 from the top's sign-off rest on the slice's Liberty view, and figures that involve the SRAMs
 on their typical-only view: both are estimates, marked so; the flat run times both levels
 from their own parasitics.
@@ -59,13 +54,13 @@ from their own parasitics.
 | Latency, pins to pins | at most 13 cycles | 11 | run-22, sign-off (bench `workload`) |
 | Setup at SS, 1.0 GHz, slice | met after routing | +18.9 ps | run-25, sign-off |
 | Hold at FF, slice | met | +7.9 ps | run-25, sign-off |
-| Slice clock skew and insertion | 50 ps, 300 ps | 32.2 ps and 227.9 ps inside one slice at SS (flat); port skew 16.6 ps, mean arrival 216.5 ps at the slice's port registers (sign-off) | run-22, `flat-timing` and sign-off |
+| Slice clock skew and insertion | 50 ps, 300 ps | port skew 17.3 ps, mean arrival 215.0 ps at the slice's port registers (run-25, sign-off); 32.2 ps and 227.9 ps inside one slice at SS in run-22's flat run (not run at this RTL) | run-25, sign-off; run-22, `flat-timing` |
 | Slice outline | at most 8,800 um2 | 8,671.0 um2 (76.464 x 113.4 um) | run-25, sign-off |
-| Slice starting utilisation | 52% | 51.8% (synthesised cells and SRAMs over the core; 57.4% routed, for information) | `check-floorplan` in CI; run-22, `check-layout-slice` |
+| Slice starting utilisation | 52% | 51.8% (synthesised cells and SRAMs over the core; 57.4% routed, for information) | `check-floorplan` in CI; run-25, `check-layout-slice` |
 | Slice static IR drop | 1% | 0.64% (53.6 mW, 44.2 mW of it in the SRAMs at their Liberty figure) | run-25, sign-off |
 | Slice DRC, LVS | clean | clean (0 router markers, 0 judged deck markers) | run-25, sign-off |
-| Slice SLVT share, hold buffer area | at most 25%, under 10% | 15.7%, 7.21% | run-22, `check-layout-slice` |
-| M6 tracks free over the slice | one third | 31.5% (560 of 1,780) | run-22, `check-layout-slice` |
+| Slice SLVT share, hold buffer area | at most 25%, under 10% | 16.5%, 7.54% | run-25, `check-layout-slice` |
+| M6 tracks free over the slice | one third | 33.9% (600 of 1,772) | run-25, `check-layout-slice` |
 | Top setup at SS after routing | met | +13.1 ps (CONVERGED read-back from column 6; estimate: slice Liberty view); +101.0 ps in `shift` | run-22, sign-off |
 | Top hold at FF and SS, both modes | met | +8.7 ps at FF, +14.0 ps at SS | run-22, sign-off |
 | Flat setup at SS, flat hold at FF and SS | met | setup +13.1 ps (`func`), +101.0 ps (`shift`); hold +2.9 ps at FF, +10.7 ps at SS in both modes (estimate: SRAMs at their typical view) | run-22, `flat-timing` |
