@@ -22,9 +22,9 @@ was run for these notes beyond what they name.
 Outline
 -------
 
-The die is 681.0 x 138.2 um, 94,148 um2 from run-2 to run-22, against the
-specification's 100,000 um2. The slices stand at R0, west to east, with 6 um channels between
-them. A south strip of 10 um holds the input registers and the clock trunk, a north strip of
+The die is 680.616 x 137.7 um, 93,720.8 um2 (run-27), against the specification's
+100,000 um2. The slices stand at R0, west to east, with channels of 6.48 um between them that
+carry wires only. A south strip of 10 um holds the input registers and the clock trunk, a north strip of
 12 um the output registers and the monitors, and a west block of 20 um the register port,
 synchronisers, sequencer and coefficient window. Each slice is 76.464 x 113.4 um, 8,671.0
 um2 (run-25).

@@ -495,10 +495,12 @@ period. The 20 bundles hold 600 tracks (33.9%).
 Top
 ~~~
 
-The top places the eight slices in one row at R0, west to east, with channels of 6 um. A
-south strip of 10 um holds C0, C1 and the clock trunk, a north strip of 12 um holds C2, C3
-and the monitors, and a west block of 20 um holds the register port, synchronisers, sequencer
-and window. Trial-1 gave a die of 681.0 x 138.2 um. Each column's C1 lies under its slice and
+The top places the eight slices in one row at R0, west to east, with channels of 6 um that
+carry wires only and hold no rows. A south strip of 10 um holds C0, C1 and the clock trunk, a
+north strip of 12 um holds C2, C3 and the monitors, and a west block of 20 um holds the
+register port, synchronisers, sequencer, register bank and window. The bank's monitor read
+multiplexer and read stage, and the window's read multiplexer, stand in the north strip, where
+their inputs are. Run-27 gives a die of 680.616 x 137.7 um. Each column's C1 lies under its slice and
 its C2 and monitors above it, so the only long data path in one cycle is C0 to C1, up to
 350 um for half B of slices 0 to 3 and half A of slices 4 to 7. That bus crosses the slices in
 their M6 bundles. The top routes on M1 to M7 with its supply mesh on M8 and M9.
