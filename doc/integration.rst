@@ -7,15 +7,12 @@ copies of the hardened slice ``lin_slice`` stand in one row under the top's shar
 block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register port runs on
 ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
-The slice is signed off: ``signoff run`` ends in ``SIGNOFF PASS`` on run-2's layout at the
-limits fixed at RTL freeze, and again in every build from an empty build folder since, run-22
-the latest. The top's figures below are run-22's (``make signoff`` from an empty build folder at
-commit 4d1d4db, whose RTL, constraints and flow stage inputs are those of release 1.1): its
-sign-off ends in ``SIGNOFF PASS`` and meets setup (+13.1 ps at SS), hold (+8.7 ps at FF) and
-every electrical, clock, IR, routing, LVS and deck check, and the flat timing of both levels
-meets every target of the specification at SS and FF in both modes (runs/closure.rst,
-run-22). The README's Status
-section gives the top's sign-off verdict. Every figure below names the run that made it, and
+The slice at the current RTL is signed off: run-25 built it from an empty build folder, and
+``signoff run signoff/lin_slice.toml`` ends in ``SIGNOFF PASS`` on its layout (run-25's record
+run, and again in run-27's make). The top at the current RTL is not yet signed off (the
+README's Status section). Release 1.1, run-22's layout at the RTL before the Q7 slope formats
+(commit 4d1d4db), is signed off at both levels, and the top's and the flat run's figures below
+are run-22's unless they name a later run. Every figure below names the run that made it, and
 figures that rest on the SRAM's typical-only view are estimates (see `SRAM view`_). Nothing
 was run for these notes beyond what they name.
 
@@ -203,7 +200,7 @@ top, since the two levels' drops add.
 =============  =====  ================================  ==============
 Level          Share  Drop                              Run
 =============  =====  ================================  ==============
-``lin_slice``  1%     0.63% (4.4 mV)                    run-22
+``lin_slice``  1%     0.64% (4.5 mV)                    run-25
 ``thaw_lin``   2%     1.31% on the worse rail (9.1 mV)  run-22
 =============  =====  ================================  ==============
 
