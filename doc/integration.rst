@@ -204,10 +204,11 @@ Level          Share  Drop                              Run
 ``thaw_lin``   2%     1.31% on the worse rail (9.1 mV)  run-22
 =============  =====  ================================  ==============
 
-Both figures are sign-off's, and the two levels add to at most 1.94%. The slice's drop is
+Both figures are sign-off's, and the two levels add to at most 1.95%. The slice's drop is
 judged with ideal supplies on its 21 M6 pin straps per rail, and the top's with each slice's
-current entering at those pins. Each slice draws 54.0 mW (44.2 mW in its eight SRAMs) in
-run-22's sign-off, and the block 446 mW in run-22's (VSS 1.31%, VDD 1.06%).
+current entering at those pins. Each slice draws 53.6 mW (44.2 mW in its eight SRAMs) in
+run-25's sign-off (54.0 mW in run-22's), and the block 446 mW in run-22's (VSS 1.31%, VDD
+1.06%).
 
 SRAM view
 ---------
