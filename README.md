@@ -132,9 +132,27 @@ Stages rerun when the content of their inputs changes, not their dates.
 
 ## Open items
 
-`signoff/pending` is empty: run-22 leaves no check of either level open. What is open or
+`signoff/pending` is empty: no check of either level is known to fail. What is open or
 weak beside it, each with its run (runs/closure.rst tells the causes):
 
+- **The top at the current RTL is not signed off.** The slice is (run-25). Run-27, at commit
+  51cd2f2 in run-25's build folder, placed the top at +36.6 ps of setup and reached global
+  route with no overflow and +23.6 ps of setup (estimated); its detailed route, ECO, sign-off
+  and own checks had not ended when this was written. The flat timing, the scan shift, the
+  layout figures of the top and the hand-off views have not been run at this RTL. The layout
+  that is signed off at both levels is release 1.1 (run-22), at the RTL before this change.
+- The signed-off slice and run-27's top are not one `make signoff` from an empty build
+  folder: run-25 built everything from an empty folder, and run-26 and run-27 took the same
+  folder up from the top's floorplan after the channel and west block fixes, reusing the
+  slice's stages, whose inputs did not change.
+- The Slope range bound (doc/plan.rst) is derived with both halves at the same residual, for
+  starts with the halves' offsets within 2,048 output LSBs and their slopes within 16 of each
+  other; it is not derived for other starts. The bench checks it on the one case of design
+  review C6 and the model at two widths.
+- The SRAM grid's 0.27 um halo keeps the core's M5 pair beside every pin edge in this slice's
+  geometry; a core of another width can still put a pair within 0.27 um of a pin edge, where
+  it would be cut, as the 0.54 um halo cut one in run-24.
+- The items below that name run-22 describe release 1.1's layout.
 - The margins are thin: the top's setup is +13.1 ps at SS, on the register port's read-back of
   the CONVERGED flags (design review C5), met by the ECO's clock padding and repair; flat hold
   at FF is +2.9 ps (run-22). An RTL fix, which takes the flags through the monitor read stage,
