@@ -137,8 +137,9 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
 
 - **The top at the current RTL is not signed off.** The slice is (run-25). Run-27, at commit
   51cd2f2 in run-25's build folder, placed the top at +36.6 ps of setup and reached global
-  route with no overflow and +23.6 ps of setup (estimated); its detailed route, ECO, sign-off
-  and own checks had not ended when this was written. The flat timing, the scan shift, the
+  route with no overflow and +23.6 ps of setup (estimated), and its detailed route ended with
+  0 violations after 16 iterations (07:27 to 09:20 on 14 threads); its ECO, the top's sign-off
+  and the own checks have not been run to an end. The flat timing, the scan shift, the
   layout figures of the top and the hand-off views have not been run at this RTL. The layout
   that is signed off at both levels is release 1.1 (run-22), at the RTL before this change.
 - The signed-off slice and run-27's top are not one `make signoff` from an empty build
