@@ -203,21 +203,25 @@ images-final: thaw_lin-final
 # The flow's own pictures of the finished top (written by its final report), reduced for the
 # run records: the routing congestion map and the clock nets over the whole die, and the
 # south strip (clock nets, with the trunk) and north strip (placed cells) in close-up, each
-# strip cut into its west and east halves, one above the other. The crops are in pixels of
-# the flow's 5020 x 1099 pictures of the 681 x 138 um die (5019 wide in run-15).
+# strip cut into its west and east halves, one above the other. The flow's pictures are about
+# 5,000 x 1,100 pixels of the 681 x 138 um die (5020 x 1099 in run-22, 5035 x 1100 in run-27);
+# the crops are taken from each picture's own size: the bottom and top 200 rows, each half
+# 20 pixels wider than half the width.
 REPORT_IMAGES = build/flow/reports/asap7/thaw_lin/base
 images-reports:
 	for name in final_congestion final_clocks final_placement; do \
-	  identify -format '%w %h\n' $(REPORT_IMAGES)/$$name.webp.png | grep -Eqx '50(19|20) 1099' || \
-	    { echo "$$name.webp.png is missing or not 5019 or 5020 x 1099 pixels"; exit 1; }; done
+	  identify -format '%w %h\n' $(REPORT_IMAGES)/$$name.webp.png | grep -Eqx '50[0-9][0-9] 1[01][0-9][0-9]' || \
+	    { echo "$$name.webp.png is missing or not about 5000 x 1100 pixels"; exit 1; }; done
 	convert $(REPORT_IMAGES)/final_congestion.webp.png -resize 2510x -colors 64 build/thaw_lin_congestion.png
 	convert $(REPORT_IMAGES)/final_clocks.webp.png -resize 2510x -colors 64 build/thaw_lin_clocks.png
-	convert $(REPORT_IMAGES)/final_clocks.webp.png \
-	  \( -clone 0 -crop 2520x200+0+899 \) \( -clone 0 -crop 2520x200+2500+899 \) -delete 0 \
-	  +repage -append -colors 64 build/thaw_lin_south.png
-	convert $(REPORT_IMAGES)/final_placement.webp.png \
-	  \( -clone 0 -crop 2520x200+0+0 \) \( -clone 0 -crop 2520x200+2500+0 \) -delete 0 \
-	  +repage -append -colors 64 build/thaw_lin_north.png
+	set -e; size=$$(identify -format '%w %h' $(REPORT_IMAGES)/final_clocks.webp.png); \
+	  w=$${size% *}; h=$${size#* }; half=$$((w / 2 + 10)); east=$$((w / 2 - 10)); south=$$((h - 200)); \
+	  convert $(REPORT_IMAGES)/final_clocks.webp.png \
+	    \( -clone 0 -crop $${half}x200+0+$$south \) \( -clone 0 -crop $${half}x200+$$east+$$south \) -delete 0 \
+	    +repage -append -colors 64 build/thaw_lin_south.png; \
+	  convert $(REPORT_IMAGES)/final_placement.webp.png \
+	    \( -clone 0 -crop $${half}x200+0+0 \) \( -clone 0 -crop $${half}x200+$$east+0 \) -delete 0 \
+	    +repage -append -colors 64 build/thaw_lin_north.png
 
 # The west block and its neighbours, placed cells only (the viewer's display controls need -gui)
 image-west: thaw_lin-final

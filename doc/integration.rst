@@ -7,12 +7,12 @@ copies of the hardened slice ``lin_slice`` stand in one row under the top's shar
 block runs on ``clk`` at 1.0 GHz from the converter's divider, and its register port runs on
 ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
-The slice at the current RTL is signed off: run-25 built it from an empty build folder, and
-``signoff run signoff/lin_slice.toml`` ends in ``SIGNOFF PASS`` on its layout (run-25's record
-run, and again in run-27's make). The top at the current RTL is not yet signed off (the
-README's Status section). Release 1.1, run-22's layout at the RTL before the Q7 slope formats
-(commit 4d1d4db), is signed off at both levels, and the top's and the flat run's figures below
-are run-22's unless they name a later run. Every figure below names the run that made it, and
+Both levels at the current RTL are signed off: run-25 built the slice from an empty build
+folder, and ``signoff run signoff/lin_slice.toml`` ends in ``SIGNOFF PASS`` on its layout
+(run-25's record run, and again in run-27's make); run-27 built the top over it, and
+``signoff run signoff/thaw_lin.toml`` ends in ``SIGNOFF PASS`` on run-27's layout (the README's
+Status section; release 1.2). The top's and the flat run's figures below are run-27's
+unless they name another run. Every figure below names the run that made it, and
 figures that rest on the SRAM's typical-only view are estimates (see `SRAM view`_). Nothing
 was run for these notes beyond what they name.
 
@@ -69,26 +69,27 @@ of skew over all flops and SRAM clock pins, both measured flat.
 ===================================  =================  =================  ===============
 Figure                               SS                 FF                 Run
 ===================================  =================  =================  ===============
-Flat insertion from the ``clk`` pin  485.8 ps           314.6 ps           run-22
-Flat skew over 22,296 sinks          63.3 ps            53.3 ps            run-22
-Slice clock pins (flat)              232.6 to 267.5 ps  145.8 to 176.0 ps  run-22
-Mean arrival at the port registers   431.4 ps           275.2 ps           run-22, sign-off
-Port skew of ``clk``                 30.2 ps            30.0 ps            run-22, sign-off
-``reg_clk`` insertion (flat)         160.0 ps           92.6 ps            run-22
+Flat insertion from the ``clk`` pin  533.7 ps           349.5 ps           run-27
+Flat skew over 21,687 sinks          83.7 ps            75.6 ps            run-27
+Slice clock pins (flat)              255.9 to 289.3 ps  166.2 to 195.4 ps  run-27
+Mean arrival at the port registers   458.7 ps           295.6 ps           run-27, sign-off
+Port skew of ``clk``                 40.5 ps            38.2 ps            run-27, sign-off
+``reg_clk`` insertion (flat)         159.2 ps           92.5 ps            run-27
 ===================================  =================  =================  ===============
 
 Each slice clock pin lies between the output of its trunk leaf and the two cells that it
-drives inside the slice; the range spans those bounds over the eight slices (slice 1 earliest,
-slice 6 latest). The mean arrival at the port registers is 331.2 ps at TT (run-22, sign-off);
-the flat run does not time TT. In run-22's flat run the skew splits at SS into 32.2 ps inside
-one slice (``u_slice_3``; 50 ps planned), 25.4 ps between the slices' means (20 ps planned)
-and up to 28.2 ps between the top's register groups and the slices' mean (30 ps planned);
-the second is over its planned share, as is the insertion to the slice clock pins (267.5 ps
-against 250 ps planned), while both limits hold. At FF the same shares are 28.2 ps, 20.8 ps
-(also over) and 24.6 ps. The full clock report at each corner, by slice, SRAM column and top
-register group, is ``runs/flat_clock_run22_SS.txt`` and ``runs/flat_clock_run22_FF.txt``,
-written by ``scripts/flat_clock_report.tcl`` in run-22's ``make signoff`` (commit 4d1d4db).
-Run-20's figures were 485.7 ps and 63.1 ps at SS, run-17's 523.4 ps and 85.6 ps.
+drives inside the slice; the range spans those bounds over the eight slices (slice 7 earliest,
+slice 1 latest). The mean arrival at the port registers is 354.2 ps at TT (run-27, sign-off);
+the flat run does not time TT. In run-27's flat run the skew splits at SS into 31.8 ps inside
+one slice (``u_slice_0``; 50 ps planned), 23.4 ps between the slices' means (20 ps planned)
+and up to 48.5 ps between the top's register groups and the slices' mean (30 ps planned;
+``g_column[1].u_align`` at 526.7 ps against the slices' 478.2 ps); the second and third are
+over their planned shares, as is the insertion to the slice clock pins (289.3 ps against
+250 ps planned), while both limits hold. At FF the same shares are 30.6 ps, 19.2 ps and
+42.0 ps (the third over). The full clock report at each corner, by slice, SRAM column and top
+register group, is ``runs/flat_clock_run27_SS.txt`` and ``runs/flat_clock_run27_FF.txt``,
+written by ``scripts/flat_clock_report.tcl`` in run-27's ``make signoff``. Run-22's figures
+were 485.8 ps and 63.3 ps at SS, run-17's 523.4 ps and 85.6 ps.
 
 Port budgets
 ------------
@@ -96,8 +97,8 @@ Port budgets
 Budgets count from the mean arrival of the port's clock at the block's own registers, midway
 between early and late, at each corner. The insertion delay therefore does not consume them,
 and the chip must balance the converter's and the downconverter's clocks with that mean, which
-sign-off read at 431.4 ps at SS, 331.2 ps at TT and 275.2 ps at FF from the ``clk`` pin on
-run-22's layout (run-20: 431.8 ps, 331.5 ps and 275.4 ps; run-17: 445.1 ps, 342.7 ps and
+sign-off read at 458.7 ps at SS, 354.2 ps at TT and 295.6 ps at FF from the ``clk`` pin on
+run-27's layout (run-22: 431.4 ps, 331.2 ps and 275.2 ps; run-17: 445.1 ps, 342.7 ps and
 285.2 ps). The SDC states these budgets, the
 same in ``func`` and ``shift``.
 
@@ -169,14 +170,15 @@ their own domain with a 4 ns budget.
 =======  ======================  =============  ======================================
 Chain    Ends                    Clock          Length
 =======  ======================  =============  ======================================
-0 to 3   ``scan_in[3:0]``,       ``clk``        5,542 flops each through the
-         ``scan_out[3:0]``                      slices and the top (run-22)
-4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-22)
+0 to 3   ``scan_in[3:0]``,       ``clk``        5,390 flops each (chain 2: 5,389)
+         ``scan_out[3:0]``                      through the slices and the top
+                                                (run-27)
+4        ``scan_in[4]``,         ``reg_clk``    87 flops (run-27)
          ``scan_out[4]``
 =======  ======================  =============  ======================================
 
 No chain ends on a synchroniser's first stage. The scan shift simulation passed on all five
-chains of run-4's, run-5's, run-9's, run-17's, run-20's and run-22's netlists.
+chains of run-4's, run-5's, run-9's, run-17's, run-20's, run-22's and run-27's netlists.
 
 Power
 -----
@@ -201,14 +203,14 @@ top, since the two levels' drops add.
 Level          Share  Drop                              Run
 =============  =====  ================================  ==============
 ``lin_slice``  1%     0.64% (4.5 mV)                    run-25
-``thaw_lin``   2%     1.31% on the worse rail (9.1 mV)  run-22
+``thaw_lin``   2%     1.27% on the worse rail (8.9 mV)  run-27
 =============  =====  ================================  ==============
 
-Both figures are sign-off's, and the two levels add to at most 1.95%. The slice's drop is
+Both figures are sign-off's, and the two levels add to at most 1.91%. The slice's drop is
 judged with ideal supplies on its 21 M6 pin straps per rail, and the top's with each slice's
 current entering at those pins. Each slice draws 53.6 mW (44.2 mW in its eight SRAMs) in
-run-25's sign-off (54.0 mW in run-22's), and the block 446 mW in run-22's (VSS 1.31%, VDD
-1.06%).
+run-25's sign-off (54.0 mW in run-22's), and the block 443 mW in run-27's (VSS 1.27%, VDD
+1.23%; run-22: 446 mW, 1.31% and 1.06%).
 
 SRAM view
 ---------
@@ -226,49 +228,48 @@ Hand-off views
 
 ``make views`` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both
 levels into ``build/views``, with their checksums in ``SHA256SUMS``, and then runs ``make
-views-check`` on them. The views of release 1.1 (``make views`` in run-22's build folder at
-commit be4be91, after its ``make signoff``; the views' inputs are 4d1d4db's but for
-``flow/top_views.tcl``):
+views-check`` on them. The views of release 1.2 (``make views`` in run-27's checkout and
+build folder at commit 7e011db, after its ``make signoff``; the views' inputs are 51cd2f2's):
 
 =================================  ============
 File                               Size (bytes)
 =================================  ============
 ``lin_slice/lin_slice.flow.sdc``   658
 ``lin_slice/lin_slice.func.sdc``   3,928
-``lin_slice/lin_slice.gds``        28,776,844
-``lin_slice/lin_slice.lef``        43,728
+``lin_slice/lin_slice.gds``        28,416,074
+``lin_slice/lin_slice.lef``        43,737
 ``lin_slice/lin_slice.shift.sdc``  4,071
-``lin_slice/lin_slice.spef``       27,378,902
-``lin_slice/lin_slice.v``          4,965,549
-``lin_slice/lin_slice_FF.lib``     220,538
-``lin_slice/lin_slice_SS.lib``     221,095
-``lin_slice/lin_slice_TT.lib``     220,663
+``lin_slice/lin_slice.spef``       27,105,409
+``lin_slice/lin_slice.v``          4,887,947
+``lin_slice/lin_slice_FF.lib``     220,541
+``lin_slice/lin_slice_SS.lib``     220,957
+``lin_slice/lin_slice_TT.lib``     220,655
 ``thaw_lin/thaw_lin.flow.sdc``     1,255
 ``thaw_lin/thaw_lin.func.sdc``     6,854
-``thaw_lin/thaw_lin.gds``          84,863,972
-``thaw_lin/thaw_lin.lef``          122,914
+``thaw_lin/thaw_lin.gds``          85,203,370
+``thaw_lin/thaw_lin.lef``          123,366
 ``thaw_lin/thaw_lin.shift.sdc``    4,130
-``thaw_lin/thaw_lin.spef``         52,939,918
-``thaw_lin/thaw_lin.v``            6,731,177
-``thaw_lin/thaw_lin_FF.lib``       540,537
-``thaw_lin/thaw_lin_SS.lib``       541,566
-``thaw_lin/thaw_lin_TT.lib``       540,804
+``thaw_lin/thaw_lin.spef``         54,009,798
+``thaw_lin/thaw_lin.v``            6,782,111
+``thaw_lin/thaw_lin_FF.lib``       540,569
+``thaw_lin/thaw_lin_SS.lib``       541,577
+``thaw_lin/thaw_lin_TT.lib``       540,849
 =================================  ============
 
 ``make views-check`` runs two checks. ``scripts/check_views.py`` reads each level's LEF, its
 three Liberty views and its netlist, and fails unless the LEF's signal pins, every Liberty
 view's pins (buses expanded) and the netlist's ports are the same names with the same
 directions, the LEF has VDD and VSS as supply pins, no Liberty view declares those supplies
-as signal pins, and every file matches ``SHA256SUMS``. On run-22's views both levels pass
-(27 items): ``thaw_lin`` 681.048 x 138.24 um with 708 signal pins, ``lin_slice`` 76.896 x
-113.94 um with 265, and all 20 files match ``SHA256SUMS``.
+as signal pins, and every file matches ``SHA256SUMS``. On run-27's views both levels pass
+(27 items): ``thaw_lin`` 680.616 x 137.7 um with 708 signal pins, ``lin_slice`` 76.464 x
+113.4 um with 265, and all 20 files match ``SHA256SUMS``.
 
 ``scripts/readback_views.py`` reads each LEF after the platform's technology LEF in a fresh
 OpenROAD session, each Liberty view in a fresh OpenSTA session, and each GDS in KLayout, and
 fails unless OpenROAD holds the LEF's macro at the LEF's size with its pins, OpenSTA reads one
 cell of the level's name with the LEF's signal pins and its timing arcs, and the GDS has the
 level as its only top cell, a bounding box equal to the LEF's outline, and a label of each LEF
-pin's name on the pin's layer, inside the pin's shape. On run-22's views all ten items pass:
+pin's name on the pin's layer, inside the pin's shape. On run-27's views all ten items pass:
 
 * ``lin_slice``: the LEF in OpenROAD (267 pins with VDD and VSS), each Liberty view in OpenSTA
   (265 pins, 403 timing arc sets), and the GDS (box equal to the LEF's outline, all 267 pins
@@ -278,7 +279,7 @@ pin's name on the pin's layer, inside the pin's shape. On run-22's views all ten
   pins labelled on their shapes, VDD and VSS among them).
 
 The top's VDD and VSS pins are its M9 straps (``flow/thaw_lin/pdn.tcl``; 136 and 137
-rectangles on M9 in the LEF, which is 122,914 bytes against run-20's 4,284,618, when the
+rectangles on M9 in run-22's LEF, which was 122,914 bytes against run-20's 4,284,618, when the
 abstract writer took the supply nets' shapes on M1 to M9 as the pins). Run-20's views, of
 release 1.0, had no supply label in the top's GDS. The first ``make views`` on run-22's
 layout, at 8d5917e, failed the read-back on the top's three Liberty views: with the top's
@@ -297,24 +298,26 @@ Neither check judges timing.
 Open items
 ----------
 
-No sign-off check of either level is open on run-22, and ``signoff/pending`` is empty. The
-README's Status section gives each level's verdict. Open beside it:
+No sign-off check of either level is open on run-27's layout, and ``signoff/pending`` is
+empty. The README's Status section gives each level's verdict. Open beside it:
 
-* The top's setup margin is +13.1 ps at SS, on the register port's read-back of the CONVERGED
-  flags (the design review's item C5), met by the ECO's padding of the read data register's
-  clock leaves and its repair. An RTL fix that takes the flags through the monitor read stage
-  was placed at +134.4 ps (run-21) and reverted, so that the RTL is that of the signed-off
-  layout. A read of CONVERGED therefore returns the flags as they stand at the access, not
-  one cycle older. Flat hold at FF is +2.9 ps.
-* Two shares of the plan's clock split are exceeded while both limits hold (see `Clocks`_).
-* The slice's ``aligned`` and ``returned`` output groups, its ``sequencer`` input group (by
-  0.3 ps) and its scan enable take more than their budgets on run-22's top, inside paths that
-  meet setup (the plan's Slice budgets section).
+* The top's setup margin is +16.8 ps at SS, into column 6's CONVERGED flag (the design
+  review's item C5), met by the ECO's clock padding and repair. An RTL fix that takes the
+  flags through the monitor read stage was placed at +134.4 ps (run-21) and reverted, so that
+  the RTL is that of the signed-off layout. A read of CONVERGED therefore returns the flags
+  as they stand at the access, not one cycle older. Flat hold at FF is +1.2 ps, on slice 0's
+  output into the top's output alignment; the worst slew at SS is 319 ps against 320 ps.
+* Three shares of the plan's clock split are exceeded while both limits hold (see `Clocks`_).
+* On run-22's top the slice's ``aligned`` and ``returned`` output groups, its ``sequencer``
+  input group (by 0.3 ps) and its scan enable took more than their budgets, inside paths that
+  met setup (the plan's Slice budgets section); they were not measured on run-27's top.
+* Run-27's layout is not one ``make signoff`` from an empty build folder: it took run-25's
+  build folder up from the top's floorplan, reusing the slice's stages.
 * The flow repairs with one set of constraints that holds the hold checks of both modes, since
   the installed OpenROAD stopped with two modes defined. The ECO stage then checks each mode's
   own constraints.
-* An ECO round that changes cells routes over the whole top (run-22: 59 min for the first
-  round, with one retry after DRT-1231, and 36 min for the second).
+* An ECO round that changes cells routes over the whole top (run-27: 82 min for the first
+  round, and 94 min for the second, with one retry after DRT-1231).
 * The flow's own repair at the top's global route is skipped, and the project's own repair
   runs once there instead. The global route reduces M6 by 10% in place of the platform's
   25%, and the detailed route stops after 34 iterations.
@@ -323,8 +326,8 @@ README's Status section gives each level's verdict. Open beside it:
 * Sign-off takes each SRAM at its Liberty figure, so both grids are judged at a higher load
   than the specification's (see `SRAM view`_). The feed points come from the assumed bump
   array, not from a chip bump map.
-* The deck ran on 194 of 966 windows a draw; three draws on run-22's GDS covered 325 of the
-  966 grid cells, with no judged marker.
+* The deck ran on 194 of 966 windows a draw: sign-off's own draw on run-27's GDS, with no
+  judged marker; three draws on run-22's GDS covered 325 of the 966 grid cells.
 
 Not yet measured: the drop at a chip bump map. The top's detailed route of run-20 and of run-22, whose
 inputs differ only in the supply pins of run-22's power grid, were compared as DEF: equal in

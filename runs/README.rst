@@ -389,6 +389,36 @@ is global route's, DRC the router's and sign-off's deck. A dash means the stage 
      - -
      - -
      - closure.rst
+   * - run-26
+     - ``thaw_lin``
+     - ``make signoff`` in run-25's checkout and build folder: at f4b0a54 global placement diverged (GPL-0305, a blockage over each channel); at ce2add1 (no rows in the channels) placed and stopped after the clock tree, the CTRL write into the pending configuration drawn across the north strip
+     - -203.1 (placement), -294.8 (clock tree)
+     - -1,064.3 (placement)
+     - -
+     - -
+     - -
+     - 93,720.8 die
+     - closure.rst
+   * - run-27
+     - ``lin_slice``
+     - ``make signoff`` at 51cd2f2 in run-25's build folder: the slice's stages reused (run-25's layout), signed off in the make (PASS, 28 checks, record 16/16)
+     - +18.9 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 8,671.0 die
+     - closure.rst
+   * - run-27
+     - ``thaw_lin``
+     - the same make, from the top's floorplan, in two calls (the second from the ECO): register bank in the west block, channels without rows; detailed route 0 markers after 16 iterations; ECO round 1 47 pads and 303 hold buffers, round 2 taken again with padding after DRT-1231; sign-off FAIL on record alone (excepted endpoints 2,562 against 2,578), 28 checks pass; own checks all pass (flat +16.8 ps setup, +1.2 ps hold at FF); ``--record`` on the same build (doc/release.rst)
+     - +36.6 (placement), +23.6 (global route, estimated), +0.1 (extracted, before the ECO), +17.6 (extracted, after round 1), +16.8 (sign-off)
+     - 0 (placement), 0 (sign-off)
+     - -14.3 (placement, before repair), +14.9 (global route, estimated), -37.3 (extracted, before the ECO), +9.6 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,720.8 die
+     - closure.rst
    * - run-12
      - ``thaw_lin``
      - top placement only, from e19ff06's RTL, in a scratch build on 4 threads

@@ -8,28 +8,34 @@ tables. The block is one hardened slice, `lin_slice`, placed eight times under t
 `thaw_lin`, which holds capture, output alignment, the adaptation sequencer, 16 convergence
 monitors and an asynchronous register port.
 
-![lin_slice after routing (run-22): eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_run22.png)
+![lin_slice after routing (run-25): eight SRAMs in four columns, table below accumulator](runs/images/lin_slice_run25.png)
 
 ## Status
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/NAME.toml`); only its
 `SIGNOFF PASS` counts as signed off.
 
-- **The slice is signed off at this RTL; the top is not yet.** This RTL widens the slope
-  accumulator and table to Q7 and couples the slope step to the offset step, so that no
-  accumulator wraps (design review C6), and leaves a third of the slice's M6 tracks to the top.
-  `lin_slice`: run-25 (`make signoff` from an empty build folder at 926cc8c) built the slice,
-  and its sign-off in the make failed `record` alone, since the change moved its figures;
-  `signoff run signoff/lin_slice.toml --record` on the same build then ended in
-  `SIGNOFF PASS` (27 checks: setup +18.9 ps, hold +7.9 ps, 53.6 mW, IR drop 0.64%, die
-  8,671.0 um2, M6 600 of 1,772 tracks free). `thaw_lin`: **no layout of the top at this RTL has
-  been signed off.** Run-25's top failed detailed placement, and run-26's placed and built its
-  clock tree at -294.8 ps of setup; the floorplan and placement fixes that followed (commits
-  ce2add1 and 51cd2f2) are being run as run-27 (runs/closure.rst).
-- **Release 1.1** (doc/release.rst) is run-22's layout, signed off at both levels
-  (`SIGNOFF PASS` in `make signoff` and with `--release`). It is built from the RTL before
-  this change, whose slope accumulator wraps in design review C6's case, and its slice
-  leaves 31.5% of its M6 tracks to the top.
+- **Both levels are signed off at this RTL** (run-25's slice, run-27's top). This RTL widens
+  the slope accumulator and table to Q7 and couples the slope step to the offset step, so that
+  no accumulator wraps (design review C6), and leaves a third of the slice's M6 tracks to the
+  top. `lin_slice`: run-25 (`make signoff` from an empty build folder at 926cc8c) built the
+  slice; `signoff run signoff/lin_slice.toml --record` on that build ended in `SIGNOFF PASS`
+  (27 checks: setup +18.9 ps, hold +7.9 ps, 53.6 mW, IR drop 0.64%, die 8,671.0 um2, M6 600
+  of 1,772 tracks free), and run-27's make signed it off again (`SIGNOFF PASS`, 28 checks,
+  `record` 16 of 16). `thaw_lin`: run-27 (`make signoff` at 51cd2f2 in run-25's build folder,
+  from the top's floorplan, in two calls) routed the top with 0 markers; its sign-off in the
+  make failed `record` alone (2,562 excepted endpoints against run-22's recorded 2,578, a
+  count that the record must match), every own check passed, and `signoff run
+  signoff/thaw_lin.toml --record` on the same build ended in `SIGNOFF PASS` (28 checks; setup
+  +16.8 ps at SS, hold +9.6 ps at FF).
+- **Release 1.2** (doc/release.rst) is run-27's layout, with the `--release` runs of both
+  levels. Release 1.1 was run-22's layout, at the RTL before this change, whose slope
+  accumulator wraps in design review C6's case and whose slice left 31.5% of its M6 tracks to
+  the top.
+- Run-27's layout is not one `make signoff` from an empty build folder: run-25 built both
+  levels from an empty folder and failed the top's detailed placement; run-26 and run-27 took
+  the same folder up from the top's floorplan after the channel and west block fixes, reusing
+  the slice's stages, whose inputs did not change.
 - `signoff/pending` is empty at both levels.
 
 The top's sign-off figures rest on the slice's Liberty view, and every figure that involves the
@@ -41,41 +47,41 @@ fixes, and runs/README.rst holds one row a run.
 
 ## Targets and results
 
-The slice's figures are run-25's, at this RTL. The top's and the flat run's are run-22's,
-release 1.1's layout at the RTL before this change (commit 4d1d4db); no top at this RTL has
-been signed off yet. Earlier runs' figures are in runs/README.rst. A figure in bold misses its target. Figures
-from the top's sign-off rest on the slice's Liberty view, and figures that involve the SRAMs
-on their typical-only view: both are estimates, marked so; the flat run times both levels
-from their own parasitics.
+The slice's figures are run-25's sign-off, the same routed slice that run-27's make signed off
+again; the top's and the flat run's are run-27's (commit 51cd2f2's stage inputs). Earlier
+runs' figures are in runs/README.rst. A figure in bold misses its target. Figures from the
+top's sign-off rest on the slice's Liberty view, and figures that involve the SRAMs on their
+typical-only view: both are estimates, marked so; the flat run times both levels from their
+own parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 samples per cycle | 16.0 | run-22, sign-off (bench `workload`) |
-| Latency, pins to pins | at most 13 cycles | 11 | run-22, sign-off (bench `workload`) |
+| Throughput | 16 samples per cycle | 16.0 | run-27, sign-off (bench `workload`) |
+| Latency, pins to pins | at most 13 cycles | 11 | run-27, sign-off (bench `workload`) |
 | Setup at SS, 1.0 GHz, slice | met after routing | +18.9 ps | run-25, sign-off |
 | Hold at FF, slice | met | +7.9 ps | run-25, sign-off |
-| Slice clock skew and insertion | 50 ps, 300 ps | port skew 17.3 ps, mean arrival 215.0 ps at the slice's port registers (run-25, sign-off); 32.2 ps and 227.9 ps inside one slice at SS in run-22's flat run (not run at this RTL) | run-25, sign-off; run-22, `flat-timing` |
+| Slice clock skew and insertion | 50 ps, 300 ps | port skew 17.3 ps, mean arrival 215.0 ps at the slice's port registers (run-25, sign-off); 31.8 ps and 226.9 ps inside one slice at SS in run-27's flat run | run-25, sign-off; run-27, `flat-timing` |
 | Slice outline | at most 8,800 um2 | 8,671.0 um2 (76.464 x 113.4 um) | run-25, sign-off |
 | Slice starting utilisation | 52% | 51.8% (synthesised cells and SRAMs over the core; 57.4% routed, for information) | `check-floorplan` in CI; run-25, `check-layout-slice` |
 | Slice static IR drop | 1% | 0.64% (53.6 mW, 44.2 mW of it in the SRAMs at their Liberty figure) | run-25, sign-off |
 | Slice DRC, LVS | clean | clean (0 router markers, 0 judged deck markers) | run-25, sign-off |
 | Slice SLVT share, hold buffer area | at most 25%, under 10% | 16.5%, 7.54% | run-25, `check-layout-slice` |
 | M6 tracks free over the slice | one third | 33.9% (600 of 1,772) | run-25, `check-layout-slice` |
-| Top setup at SS after routing | met | +13.1 ps (CONVERGED read-back from column 6; estimate: slice Liberty view); +101.0 ps in `shift` | run-22, sign-off |
-| Top hold at FF and SS, both modes | met | +8.7 ps at FF, +14.0 ps at SS | run-22, sign-off |
-| Flat setup at SS, flat hold at FF and SS | met | setup +13.1 ps (`func`), +101.0 ps (`shift`); hold +2.9 ps at FF, +10.7 ps at SS in both modes (estimate: SRAMs at their typical view) | run-22, `flat-timing` |
-| Flat clock insertion and skew | 600 ps, 100 ps | 485.8 ps, 63.3 ps at SS; 314.6 ps, 53.3 ps at FF (runs/flat_clock_run22_SS.txt) | run-22, `flat-timing` |
-| Top port skew, clock slew | 50 ps, 60 ps | 30.2 ps at SS; 30.8 ps at TT | run-22, sign-off |
-| Top slew and capacitance | Liberty limits | met in every mode and corner (worst slew 98.9 ps against 100 ps at `u_slice_7/coef_wdata[24]`) | run-22, sign-off |
-| Top outline | at most 100,000 um2 | 94,148 um2 | run-22, sign-off |
-| Top static IR drop | 2% | 1.31% (VSS), 1.06% (VDD) (estimate: SRAMs at their Liberty view's figure) | run-22, sign-off |
-| Top power | | 446 mW at TT on the workload (estimate: each slice at the 54.01 mW of its own sign-off) | run-22, sign-off |
-| Top DRC, LVS | clean | 0 router markers, 0 judged deck markers (194 of 966 windows); LVS clean | run-22, sign-off |
-| Top SLVT share, hold buffer area | at most 25%, under 10% | 16.8%, 3.75% | run-22, `check-layout-top` |
-| Scan shift, slice and top | every chain | PASS (4 x 598; 5,542 x 4 and 87) | run-22, `scan-shift-*` |
-| Bench coverage and mutants | 90% lines and branches, mutants | slice 100%, 100%, 93.3%; top 99.5%, 98.7%, 90.0% | run-22, sign-off |
+| Top setup at SS after routing | met | +16.8 ps (into column 6's CONVERGED flag; estimate: slice Liberty view); +628.4 ps in `shift` | run-27, sign-off |
+| Top hold at FF and SS, both modes | met | +9.6 ps at FF, +29.5 ps at SS | run-27, sign-off |
+| Flat setup at SS, flat hold at FF and SS | met | setup +16.8 ps (`func`), +628.4 ps (`shift`); hold +1.2 ps at FF, +17.4 ps at SS in both modes (estimate: SRAMs at their typical view) | run-27, `flat-timing` |
+| Flat clock insertion and skew | 600 ps, 100 ps | 533.7 ps, 83.7 ps at SS; 349.5 ps, 75.6 ps at FF (runs/flat_clock_run27_SS.txt) | run-27, `flat-timing` |
+| Top port skew, clock slew | 50 ps, 60 ps | 40.5 ps at SS; 38.3 ps at TT | run-27, sign-off |
+| Top slew and capacitance | Liberty limits | met in every mode and corner (worst slew 319 ps against 320 ps at `place7845/A` at SS; 93.5 ps against 100 ps at `u_slice_3/coef_level[0]` at TT) | run-27, sign-off |
+| Top outline | at most 100,000 um2 | 93,720.8 um2 (680.616 x 137.7 um) | run-27, sign-off |
+| Top static IR drop | 2% | 1.27% (VSS), 1.23% (VDD) (estimate: SRAMs at their Liberty view's figure) | run-27, sign-off |
+| Top power | | 443 mW at TT on the workload (estimate: each slice at the 53.61 mW of its own sign-off) | run-27, sign-off |
+| Top DRC, LVS | clean | 0 router markers, 0 judged deck markers (194 of 966 windows); LVS clean | run-27, sign-off |
+| Top SLVT share, hold buffer area | at most 25%, under 10% | 17.4%, 4.18% | run-27, `check-layout-top` |
+| Scan shift, slice and top | every chain | PASS (4 x 579; 5,390 x 3, 5,389 and 87) | run-27, `scan-shift-*` |
+| Bench coverage and mutants | 90% lines and branches, mutants | slice 100%, 100%, 93.3%; top 99.5%, 98.7%, 90.0% | run-27, sign-off |
 
-![thaw_lin after routing (run-22): eight slices in a row, the monitors in the north strip, the west block, and capture and output in the south strip](runs/images/thaw_lin_run22.png)
+![thaw_lin after routing (run-27): eight slices in a row, the monitors in the north strip, the west block, and capture and output in the south strip](runs/images/thaw_lin_run27.png)
 
 ## Layout of the repository
 
@@ -135,17 +141,19 @@ Stages rerun when the content of their inputs changes, not their dates.
 `signoff/pending` is empty: no check of either level is known to fail. What is open or
 weak beside it, each with its run (runs/closure.rst tells the causes):
 
-- **The top at the current RTL is not signed off.** The slice is (run-25). Run-27, at commit
-  51cd2f2 in run-25's build folder, placed the top at +36.6 ps of setup and reached global
-  route with no overflow and +23.6 ps of setup (estimated), and its detailed route ended with
-  0 violations after 16 iterations (07:27 to 09:20 on 14 threads); its ECO, the top's sign-off
-  and the own checks have not been run to an end. The flat timing, the scan shift, the
-  layout figures of the top and the hand-off views have not been run at this RTL. The layout
-  that is signed off at both levels is release 1.1 (run-22), at the RTL before this change.
-- The signed-off slice and run-27's top are not one `make signoff` from an empty build
-  folder: run-25 built everything from an empty folder, and run-26 and run-27 took the same
-  folder up from the top's floorplan after the channel and west block fixes, reusing the
-  slice's stages, whose inputs did not change.
+- The margins are thin (run-27): the top's setup is +16.8 ps at SS, into column 6's CONVERGED
+  flag (design review C5), met by the ECO's clock padding and repair; flat hold at FF is
+  +1.2 ps, from slice 0's `out_sample[11]` into `g_column[0].u_align`, 8.4 ps under the top's
+  sign-off on the slice's view (+9.6 ps, on another path); the worst slew at
+  SS is 319 ps against the 320 ps limit at `place7845/A`. An RTL fix, which takes the flags
+  through the monitor read stage, was made (5e8b1e7), placed at +134.4 ps (run-21), and
+  reverted, so that the RTL is that of the signed-off layout; it has not been routed.
+- Run-27's layout is not one `make signoff` from an empty build folder. Run-25 built both
+  levels from an empty folder and failed the top's detailed placement; run-26 and run-27 took
+  the same folder up from the top's floorplan after the channel and west block fixes, reusing
+  the slice's stages, whose inputs did not change. Run-27 itself was two calls of the same
+  command in one checkout and build folder: the first was ended by the session's stop in the
+  ECO's first round, and the second took it up from that stage.
 - The Slope range bound (doc/plan.rst) is derived with both halves at the same residual, for
   starts with the halves' offsets within 2,048 output LSBs and their slopes within 16 of each
   other; it is not derived for other starts. The bench checks it on the one case of design
@@ -153,44 +161,33 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
 - The SRAM grid's 0.27 um halo keeps the core's M5 pair beside every pin edge in this slice's
   geometry; a core of another width can still put a pair within 0.27 um of a pin edge, where
   it would be cut, as the 0.54 um halo cut one in run-24.
-- The items below that name run-22 describe release 1.1's layout.
-- The margins are thin: the top's setup is +13.1 ps at SS, on the register port's read-back of
-  the CONVERGED flags (design review C5), met by the ECO's clock padding and repair; flat hold
-  at FF is +2.9 ps (run-22). An RTL fix, which takes the flags through the monitor read stage,
-  was made (5e8b1e7), placed at +134.4 ps (run-21), and reverted, so that the RTL is that of
-  the signed-off layout; it has not been routed.
-- Run-22's `make signoff` was two calls of the same command in one checkout and build folder:
-  the first, from the empty folder, was ended by the session's stop in the top's detailed
-  route, and the second took it up from that stage. No call has run from an empty folder to
-  the end without a stop.
-- The ECO's result is not repeatable across the supply pin change: run-22's parasitics
-  differ from run-20's by tenths of a picosecond (placement and detailed route are equal net
-  for net), its first round changed 112 cells against run-20's 119, and its second round
-  repaired where run-20's found nothing: the sequencer's `active_clk` leaf, 40.2 ps early
-  and padded in run-20's first round, lay just inside the ECO's 40 ps in run-22's first, fell
-  outside once the trim had raised the mean, and was 40.5 ps early in its second. A leaf near that threshold decides whether a second route
-  is run.
+- The ECO's result depends on leaves near its 40 ps threshold: run-27's first round padded 47
+  early leaves and added 383 cells (708 nets routed again), and its second round found 4 more
+  leaves 41 to 44 ps early and padded them (runs/closure.rst, run-27). In run-22 a leaf at
+  40.2 to 40.5 ps decided whether a second route was run.
 - The plan's split of the clock limits (the specification's Clocking section) is exceeded in
-  two shares while both limits hold: the skew between the slices' means is 25.4 ps at SS and
-  20.8 ps at FF against 20 ps planned, and the insertion to the slice clock pins 267.5 ps
-  against 250 ps planned at SS (run-22's flat clock report).
-- Two of the slice's output budget groups (`aligned` by 28.5 ps, `returned` by 96.8 ps), the
-  sequencer's input group (by 0.3 ps) and the scan enable (by 132.6 ps) take more than their
-  budgets on run-22's routed top, inside paths that meet setup (doc/plan.rst, Slice
-  budgets).
+  three shares while both limits hold (run-27's flat clock report): the skew between the
+  slices' means is 23.4 ps at SS against 20 ps planned, the top groups lie 48.5 ps (SS) and
+  42.0 ps (FF) from the slices' mean against 30 ps planned, and the insertion to the slice
+  clock pins is 289.3 ps against 250 ps planned at SS.
+- The slice budgets on the routed top (`make slice-budgets-routed`) were last measured on
+  run-22's top: two of the slice's output budget groups (`aligned` by 28.5 ps, `returned` by
+  96.8 ps), the sequencer's input group (by 0.3 ps) and the scan enable (by 132.6 ps) took
+  more than their budgets there, inside paths that meet setup (doc/plan.rst, Slice budgets).
+  They have not been measured on run-27's top.
 - The flow repairs with one set of constraints that holds the hold checks of both modes
   (`constraints/thaw_lin.flow.sdc`), not with each mode's own constraints in turn: the
   installed OpenROAD stopped in its parasitics estimate with two modes defined. The ECO stage
   checks each mode's own constraints after its repair.
-- An ECO round that changes cells routes over the whole top: run-22's first round took 59 min
-  on 14 threads, its first try stopping with DRT-1231 after 24 min and its retry with padding
-  ending with no marker, as in run-20; its second round took 36 min. Its new nets are
-  timed without parasitics until the next extraction: in run-22 the estimate after round 1
-  (+10.5 ps) and the next extraction (+4.7 ps) differed by 5.8 ps, and round 2's new nets were
-  extracted only by sign-off (+13.1 ps against +13.3 ps estimated).
+- An ECO round that changes cells routes over the whole top: run-27's first round took 82 min
+  on 14 threads (10:17 to 11:39, extraction included); its second round's first route stopped
+  with DRT-1231 after 40 min and its retry with padding ended with no marker (11:40 to 13:14).
+  New nets are timed without parasitics until the next extraction: in run-27 the estimate
+  after round 2 (+17.6 ps) and sign-off (+16.8 ps) differ by 0.8 ps.
 - The ECO's design rule repair times with wire load models (EST-0027), so the buffers that it
   adds stand at the driver; since commit 81ea94d the ECO sizes drivers and buffers slice pins
-  first, and in run-22's first round nothing was left for the design rule repair.
+  first; in run-27's second round one driver stayed short of its slew target and the design
+  rule repair took the pins that were left.
 - The flow's own repair at the top's global route is skipped (`flow/thaw_lin/route.mk`);
   `flow/route/thaw_lin_repair.tcl` repairs once there instead. The top's global route keeps
   more of M6 (10% in place of 25%) to end without overflow, and its detailed route stops after
@@ -201,9 +198,9 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
 - The top's feed points come from an assumed bump array of 40 um per rail, not from a chip
   bump map. Sign-off takes each SRAM at the 5.52 mW of its Liberty view, above the 3 mW per
   SRAM at which the specification states the drop.
-- The deck runs on 194 of the die's 966 windows a draw. Three draws on run-22's GDS (sign-off's
-  own, `--seed 2` and `--seed 3`) covered 325 of the 966 grid cells with no judged marker
-  (runs/closure.rst, The deck on three draws). The other windows were not run.
+- The deck runs on 194 of the die's 966 windows a draw. On run-27's GDS only sign-off's own
+  draw has run (0 judged markers); three draws on run-22's GDS covered 325 of the 966 grid
+  cells (runs/closure.rst, The deck on three draws). The other windows were not run.
 - Capture skew takes clock leaves that also carry a dummy load of the tree builder since commit
   5f45e7b. A diagnostic session on run-15's routed database left the window's
   `clkbuf_1_0__f_u_window/hi_clk` unreported, although run-15's own first round padded it;
@@ -211,7 +208,8 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
 - The slice's Liberty view gives clock tree paths of 171.3 and 212.6 ps at SS, under the routed
   slice's own latencies (188 to 252 ps), and an `out_valid` arc of about 340 ps against the
   slice's own 395 ps (run-6's views), so the top's sign-off on the view and the flat run can
-  differ on paths at the slice pins; in run-22 both gave +13.1 ps of setup.
+  differ on paths at the slice pins; in run-27 both gave +16.8 ps of setup, and hold at FF
+  +9.6 ps on the view against +1.2 ps flat.
 - With the west block's region, the register tree's west tap comes out of the clock tree step
   before the top registers' mean (run-22: 24 leaves 45 to 54 ps early at SS, and one more
   at 40.5 ps after the first round), and only the ECO's clock trim brings it in; the tree's
