@@ -308,9 +308,9 @@ empty. The README's Status section gives each level's verdict. Open beside it:
   as they stand at the access, not one cycle older. Flat hold at FF is +1.2 ps, on slice 0's
   output into the top's output alignment; the worst slew at SS is 319 ps against 320 ps.
 * Three shares of the plan's clock split are exceeded while both limits hold (see `Clocks`_).
-* On run-22's top the slice's ``aligned`` and ``returned`` output groups, its ``sequencer``
-  input group (by 0.3 ps) and its scan enable took more than their budgets, inside paths that
-  met setup (the plan's Slice budgets section); they were not measured on run-27's top.
+* The slice's ``aligned`` and ``returned`` output groups (by 91.7 and 107.2 ps), its
+  ``sequencer`` input group (by 29.3 ps) and its scan enable (by 157.1 ps) take more than their
+  budgets on run-27's top, inside paths that meet setup (the plan's Slice budgets section).
 * Run-27's layout is not one ``make signoff`` from an empty build folder: it took run-25's
   build folder up from the top's floorplan, reusing the slice's stages.
 * The flow repairs with one set of constraints that holds the hold checks of both modes, since

@@ -640,6 +640,14 @@ returned -96.8 ps, scan out +45.4 ps. The sequencer's ``ctl_update`` to slice 7 
 ``aligned``, ``returned`` and ``sequencer``. Run-22's sign-off and flat timing meet setup on
 every path.
 
+On run-27's routed top, at the current RTL (``make slice-budgets-routed`` on run-27's build;
+``runs/slice_budgets_run27.txt``): codes +127.7 ps, reset +198.8 ps, sequencer -29.3 ps
+(``ctl_window`` to slice 7), window +18.9 ps, window word +703.2 ps, scan enable -157.1 ps,
+scan in +49.5 ps, aligned -91.7 ps (slice 0's ``out_sample[6]``), errors +55.9 ps, window
+out +76.7 ps, returned -107.2 ps, scan out +28.0 ps. The same four groups are over their
+budgets as on run-22's top, each by more; run-27's sign-off and flat timing meet setup on
+every path. The paths of those groups were not read one by one.
+
 Power
 -----
 

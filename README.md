@@ -170,11 +170,11 @@ weak beside it, each with its run (runs/closure.rst tells the causes):
   slices' means is 23.4 ps at SS against 20 ps planned, the top groups lie 48.5 ps (SS) and
   42.0 ps (FF) from the slices' mean against 30 ps planned, and the insertion to the slice
   clock pins is 289.3 ps against 250 ps planned at SS.
-- The slice budgets on the routed top (`make slice-budgets-routed`) were last measured on
-  run-22's top: two of the slice's output budget groups (`aligned` by 28.5 ps, `returned` by
-  96.8 ps), the sequencer's input group (by 0.3 ps) and the scan enable (by 132.6 ps) took
-  more than their budgets there, inside paths that meet setup (doc/plan.rst, Slice budgets).
-  They have not been measured on run-27's top.
+- Two of the slice's output budget groups (`aligned` by 91.7 ps, `returned` by 107.2 ps), the
+  sequencer's input group (by 29.3 ps) and the scan enable (by 157.1 ps) take more than their
+  budgets on run-27's routed top, inside paths that meet setup (doc/plan.rst, Slice budgets;
+  runs/slice_budgets_run27.txt). On run-22's top the same groups were over by 28.5, 96.8, 0.3
+  and 132.6 ps.
 - The flow repairs with one set of constraints that holds the hold checks of both modes
   (`constraints/thaw_lin.flow.sdc`), not with each mode's own constraints in turn: the
   installed OpenROAD stopped in its parasitics estimate with two modes defined. The ECO stage
