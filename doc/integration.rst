@@ -290,8 +290,8 @@ slice's views do (be4be91), and the second run passed.
 ``make views-negative`` feeds both checks faulty copies, each of which must fail: the top's
 views for the pin check, and the slice's for the read-back (a LEF that OpenROAD cannot read, a
 LEF whose outline the GDS does not have, a Liberty view that OpenSTA cannot read, and a GDS in
-which one pin's label names another pin). Run in run-22's checkout at be4be91 on its views, every
-case came out as expected (11 cases of the pin check and 5 of the read-back, each with a good copy among them). The SPEF is the flow's own extraction
+which one pin's label names another pin). Run in run-27's checkout at 7e011db on its views
+(and in run-22's at be4be91 on run-22's), every case came out as expected (11 cases of the pin check and 5 of the read-back, each with a good copy among them). The SPEF is the flow's own extraction
 (``6_final.spef``), one file for both corners, and not sign-off's per-corner parasitics.
 Neither check judges timing.
 
