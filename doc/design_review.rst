@@ -282,12 +282,12 @@ Found in closure
        window at identity plus and minus 199 output LSBs of offset, and the steps at their
        lower limits (k = 12, ``mu_offset`` = 14, ``mu_slope`` = 25). The first update moves
        half B's slope from 4.0 to 10.02, past the top of the Q4 slope accumulator, which
-       wraps to -5.98. The level's A+B slope sum changes by 16, |e| is 321 after 398 where
+       wraps to -5.98. The level's A+B slope sum changes by 16, ``|e|`` is 321 after 398 where
        the loop gain allows 175, and the output settles at 13956 in place of 14204.
      - high
      - ``slope_acc`` is Q7.(W-7) and ``slope_t`` Q7.10, and the set check takes
        ``mu_slope >= mu_offset + 11``. The specification's Slope range section bounds every
-       excursion of the loop within these formats for every accepted configuration and
+       excursion of the loop from the starts that it names within these formats for every accepted configuration and
        ``ACC_WIDTH``. To keep the slice inside its outline with the wider table, half A
        subtracts the one registered step in place of adding a negated copy, so the loop
        still holds one adder and one mux.

@@ -180,10 +180,10 @@ synchroniser flops and the ``csr_ack`` register. The clk-side acknowledge and re
 only when the synchronised request is low, never on ``rst_n``, so a core reset cannot take back
 an acknowledge that the master may already have seen.
 
-``csr_ack`` rises on the fourth ``reg_clk`` edge after ``csr_req`` rises, and on the fifth
-after a WIN_CMD write, whose SRAM write takes seven more clk edges. It falls on the fourth
-``reg_clk`` edge after ``csr_req`` falls, so a whole transfer takes about eight ``reg_clk``
-cycles.
+``csr_ack`` rises on the fourth ``reg_clk`` edge after ``csr_req`` rises, and, at 100 MHz, on
+the fifth after a WIN_CMD write that the window takes, whose command completes seven clk edges
+after the access. It falls on the fourth ``reg_clk`` edge after ``csr_req`` falls, so a whole
+transfer takes about eight ``reg_clk`` cycles.
 
 Register map
 ------------
@@ -272,8 +272,9 @@ specification's event timing gives.
 STATUS
 ~~~~~~
 
-* ``init_done`` rises when the core leaves initialisation, at edge n_first+9. Requests wait
-  through initialisation, so a read through the port always returns it set.
+* ``init_done`` is set in the cycle that ends initialisation, so it already stands set at edge
+  n_first+9, where waiting requests are performed. A read through the port therefore always
+  returns it set.
 * ``adapting`` rises on the edge that performs a CTRL write with ``adapt_en`` set while
   stopped, so no window command can slip in before the block starts. It falls at edge B+142,
   after the last table write of the update that follows a block in which ``adapt_en`` was
@@ -294,9 +295,14 @@ lane given by channel and half, at the level given.
 
 The command acts only while ``adapting`` is low. Otherwise it changes neither the SRAMs nor the
 staging registers and sets ``window_reject``. A command performed at edge B+142 is rejected.
-WIN_CMD stores its fields in both cases. In both cases the acknowledge of the WIN_CMD write is
-raised only after the command has completed, so a following read of WIN_LO or WIN_HI returns
-the captured word.
+WIN_CMD stores its fields in both cases. The acknowledge of a WIN_CMD write that the window
+takes is raised only after the command has completed, so a following read of WIN_LO or WIN_HI
+returns the captured word. A rejected write starts no command and is acknowledged from its
+access edge, like any other write.
+
+Adaptation keeps the specification's loop bounds only from written levels whose halves' offsets
+lie within 2,048 output LSBs and whose slopes lie within 16 of each other, around a mean at
+identity. From other words its outcome is not specified.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~

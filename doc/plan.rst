@@ -129,8 +129,8 @@ accepted sample, with the active step exponents ``mu_o`` and ``mu_s``:
 
 Both steps are exact integers, because the register block keeps ``mu_o <= W-17`` and
 ``mu_s <= W-6``. The accumulators wrap modulo 2^W and never saturate, so the adder and its
-bypass mux are the only logic in the accumulate loop. `Slope range`_ shows that the loop
-never takes them to a wrap, nor a table to saturation. The steps are equal and opposite, so
+bypass mux are the only logic in the accumulate loop. `Slope range`_ shows that, from the
+starts that it names, the loop never takes them to a wrap, nor a table to saturation. The steps are equal and opposite, so
 for every level the sum of the A and B accumulators never changes and the mean of the two
 halves' tables stays within half a table LSB of identity.
 
@@ -173,9 +173,8 @@ lie between 0 and those of M, at most 1.44, so
 never grows from one block to the next, apart from rounding. Hence ``Δs^2 <= Δs0^2 + Δo0^2 * 2^(mu_o-mu_s+2)`` and
 ``Δo^2 <= Δo0^2 + Δs0^2 * 2^(mu_s-mu_o-2)``, from the values Δo0 and Δs0 at the start.
 
-We take the start as any pair that e can express, ``|Δo0| <= 2048``, with both slopes within 8
-of each other, ``|Δs0| <= 16``. The register block keeps ``mu_s >= mu_o + 11``, so
-``|Δs| <= sqrt(16^2 + 2048^2 / 512) = 91.9``. The A+B sum of the level never changes, so each
+We take the start as ``|Δo0| <= 2048`` and ``|Δs0| <= 16``, around a mean at identity. The
+register block keeps ``mu_s >= mu_o + 11``, so ``|Δs| <= sqrt(16^2 + 2048^2 / 512) = 91.9``. The A+B sum of the level never changes, so each
 half's slope stays within 46 of the level's mean, -42 to 50 around the identity slope of 4:
 inside the +-64 of ``slope_acc`` and ``slope_t``, with 14 to spare. The same bound with
 ``mu_s - mu_o <= W - 12`` keeps each half's offset within 4,222 output LSBs of the level's mean

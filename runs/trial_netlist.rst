@@ -32,16 +32,16 @@ The locked limit of 24,000 cells still holds.
 Placement
 ---------
 
-========================  ===========  ============
-Figure                    Slice        Top
-========================  ===========  ============
-die (um)                  76.9 x 113.9 681.0 x 138.2
-utilisation               54.4%        79.5% (slices as macros)
-placed instances          18,263       26,040
-setup WNS at SS (ps)      +229.0       +6.5
-setup TNS at SS (ps)      0            0
-hold WNS at FF (ps)       -8.8         -0.2
-========================  ===========  ============
+========================  ============  ========================
+Figure                    Slice         Top
+========================  ============  ========================
+die (um)                  76.9 x 113.9  681.0 x 138.2
+utilisation               54.4%         79.5% (slices as macros)
+placed instances          18,263        26,040
+setup WNS at SS (ps)      +229.0        +6.5
+setup TNS at SS (ps)      0             0
+hold WNS at FF (ps)       -8.8          -0.2
+========================  ============  ========================
 
 The slice's worst path now starts at ``rst_n`` and ends at the update engine's clock-gate enable,
 at 704 ps of 933 ps. The longest register-to-register paths are the ``e * h`` product and the
